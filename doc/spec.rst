@@ -1,0 +1,252 @@
+Chitina-DCS specification
+=========================
+
+Chitina-DCS tracks the lines of a dual-comb interferogram in the gas-analyzer SoC. The combs and the converter are locked, so each interferogram period is exactly 512 samples, one frame. The block windows each frame, transforms it with a 512-point streaming FFT, measures the magnitude and phase of 256 lines, fits a phase ramp across them with forgetting, sends the fit to the comb servo, and accumulates the counter-rotated lines into an I/Q spectrum that software reads over AXI4-Lite.
+
+The block is one flat sky130hd design, ``chitina_dcs``, with seven SRAM macros. This document makes the architecture exact. The ports, registers and the outcome of colliding requests are in the interface description (``doc/interface.rst``). Where this document gives a formula, the reference model in ``model/`` computes exactly that formula and the testbench compares bit for bit.
+
+Notation
+--------
+
+* ``W`` is ``FFT_WIDTH``, the width of one real component inside the FFT. It is a parameter of the top, 13 to 16, and the value built is given under `Size`_.
+* ``x >>> n`` is an arithmetic shift right, which rounds towards minus infinity.
+* ``rnd(x, n)`` is ``(x + 2^(n-1)) >>> n``, rounding half up.
+* ``sat(x, n)`` clamps ``x`` to the signed range of ``n`` bits. Every saturation that changes a value inside the FFT sets the sticky ``FFT_OVERFLOW`` status bit. Every saturation in an accumulator sets ``ACC_OVERFLOW``.
+* Phases are in turns. A 16-bit phase has its LSB at 2^-16 turn and wraps modulo one turn. The fit words have their LSB at 2^-24 turn (offset) and 2^-24 turn per line (spacing).
+* ``bitrev_n(v)`` reverses the ``n`` low bits of ``v``.
+* L(j) is the core_clk cycle in which the last sample of frame j enters the sample input register.
+
+Clocks, resets and modes
+------------------------
+
+========== ============ =====================================================================
+clock      period       source
+========== ============ =====================================================================
+core_clk   12.0 ns      SoC generator locked to the converter (83.33 MHz)
+axi_clk    24.0 ns      core_clk divided by two in the SoC, rising edges aligned
+scan_clk   50.0 ns      tester, scan shift only
+========== ============ =====================================================================
+
+axi_clk is timed as synchronous with core_clk. Paths between the two domains are ordinary timed paths at 12 ns and need no synchronizer. Each clock reaches its tree through a ``clock_mux`` that selects scan_clk while ``scan_mode`` is 1.
+
+The block has two modes. In functional mode ``scan_mode`` and ``scan_en`` are 0. In scan shift mode both are 1, scan_clk clocks every flop, and the reset synchronizers are bypassed so that the reset ports act directly.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``axi_rst_n`` are active low and asynchronous to the clocks at the pins. Each passes through a two-stage ``reset_sync`` in its own domain, which times both assertion and release. Every register with a reset uses it synchronously. An asserted reset therefore changes registers only on clock edges, and a register that the other domain reads changes as a timed launch. The datapath and the delay lines are not reset. Every valid flag that qualifies them is.
+
+Two more synchronizers serve the bridge between the domains. ``axi_rst_n`` is synchronized into core_clk for the bridge's core half, and ``core_rst_n`` into axi_clk for the AXI half. Each half of the bridge is reset while either reset is asserted.
+
+=================== =========================================================================================
+reset               effect while asserted
+=================== =========================================================================================
+core_rst_n alone    Acquisition, the pipeline, the fit sums, the prediction, core status and counters are cleared. The AXI slave keeps answering. Accesses to the configuration registers complete with OKAY. Every access to a table, the spectrum or a core status register completes with SLVERR.
+axi_rst_n alone     The AXI slave is held with every READY and VALID low. The configuration registers return to their reset values, so ``RUN`` reads 0 in the core and acquisition stops after the frame in progress. Any bridge request still pending is dropped in both halves.
+both                Everything above.
+=================== =========================================================================================
+
+Each reset must stay asserted for at least 8 axi_clk cycles (16 core_clk cycles). This covers two stages of synchronization in the slower domain, one cycle to clear, and margin. After ``core_rst_n`` is released, the AXI slave answers SLVERR to core accesses until both bridge halves have left reset with equal request and acknowledge toggles. After ``axi_rst_n`` is released, the slave accepts its first transfer as soon as its own synchronized reset ends, so an access offered in the first cycle after release waits with READY low for at most three axi_clk cycles and then completes normally.
+
+Acquisition
+-----------
+
+Samples arrive on ``sample_data`` (14-bit signed) with ``sample_valid``. ``sample_frame`` marks the first sample of a frame. All three are registered at the west edge before use.
+
+The FFT consumes its input in slots of 512 consecutive cycles. A slot holds either a frame or zeros. The FFT advances only while a slot runs, and every unit behind it carries its own valid flags.
+
+* A frame slot starts when acquisition is enabled and a sample with ``sample_frame`` and ``sample_valid`` arrives while the FFT is stopped or exactly in the cycle after the last cycle of a slot. That sample is position 0.
+* A frame slot breaks off if ``sample_valid`` is low, or ``sample_frame`` is high, at any position from 1 to 511. The rest of the slot is fed with zeros, its output is discarded, and ``DROP_COUNT`` counts it. The mark that broke it starts nothing.
+* After a slot, the next cycle starts a frame slot as above. Otherwise, if a frame slot ran within the last two slots, a zero slot runs so that the frame still in the pipeline leaves it. Otherwise the FFT stops.
+* Marks that arrive inside a zero slot are ignored. After a break the block therefore re-aligns to the sample stream within three slots.
+
+Acquisition is controlled by ``RUN`` in three states.
+
+=========== ============================================================= ===================================================
+state       meaning                                                       leaves
+=========== ============================================================= ===================================================
+STOPPED     no frame slot starts                                          to DRAINING when ``RUN`` is 1
+DRAINING    waits for the pipeline of an earlier acquisition to drain     to ACQUIRE when drained, with the run start actions
+ACQUIRE     frame slots start at marks                                    to STOPPED when ``RUN`` is 0
+=========== ============================================================= ===================================================
+
+The pipeline is drained when the FFT is stopped and no line, fit or accumulate pass is pending in any unit. The run start actions happen in the cycle that enters ACQUIRE: the fit sums are cleared, the prediction is loaded from ``SEED_OFFSET`` and ``SEED_SPACING``, the frame counters are cleared, and the next mark can start a frame. Clearing ``RUN`` never breaks the frame slot in progress. Setting ``RUN`` again before the drain only moves STOPPED to DRAINING, so a late fit of the old acquisition can never overwrite the new seed.
+
+Window
+------
+
+The window table (``u_window/u_table``) holds 256 coefficients ``c[k]``, one in bits 15:0 of each word, unsigned with 15 fractional bits (32768 is 1.0). Position ``t`` of a slot uses ``c[t]`` for ``t < 256`` and ``c[511 - t]`` otherwise. The windowed sample is
+
+``y = sat(rnd(x * c, 29 - W), W)``
+
+so a flat window (every ``c = 32768``) passes a sample unchanged at W = 14. Zero slots and the rest of a broken slot feed ``y = 0``.
+
+FFT
+---
+
+The FFT (``u_fft``) is a radix-2^3 single-path delay-feedback transform with decimation in frequency. It takes one real input a cycle and gives one complex output a cycle, each component W bits. The output of a slot leaves in bit-reversed order: output position ``p`` (0 to 511) holds bin ``bitrev_9(p)``.
+
+The transform is defined on an array ``x[0..511]`` of complex values, the slot's windowed samples with zero imaginary parts. Nine butterfly stages run in order, each followed by the rotation in the table below. Position bits are those of the array index ``p``.
+
+Butterfly of stage s (s = 1 to 9, distance ``D = 2^(9-s)``): for every ``p`` whose bit ``9-s`` is 0, with ``a = x[p]`` and ``b = x[p + D]``, ``x[p] = f(a + b)`` and ``x[p + D] = f(a - b)`` for each component, where
+
+``f(v) = (v + 1) >>> 1`` if bit ``s-1`` of ``FFT_SCALE`` is 1, else ``f(v) = sat(v, W)``.
+
+================ ============================================== =======================================================================
+after stage      applies where                                  rotation
+================ ============================================== =======================================================================
+1, 4, 7          bits (8,7), (5,4), (2,1) of p both 1           multiply by -j: ``(a, b) -> (b, sat(-a, W))``
+2, 5, 8          bit 6, 3, 0 of p is 1                          multiply by ``W8^m``, ``m = p[8] + 2 p[7]`` (stage 2), ``p[5] + 2 p[4]`` (stage 5), ``p[2] + 2 p[1]`` (stage 8)
+3                every p                                        twiddle ``W512^e``, ``e = p[5:0] * bitrev_3(p[8:6])``
+6                every p                                        twiddle ``W512^e``, ``e = 8 * p[2:0] * bitrev_3(p[5:3])``
+================ ============================================== =======================================================================
+
+The W8 rotations use ``K = 11585`` (1/sqrt(2) with 14 fractional bits):
+
+* ``m = 0``: unchanged.
+* ``m = 1``: ``(sat(rnd((a + b) * K, 14), W), sat(rnd((b - a) * K, 14), W))``.
+* ``m = 2``: as the -j rotation.
+* ``m = 3``: ``(sat(rnd((b - a) * K, 14), W), sat(rnd(-(a + b) * K, 14), W))``.
+
+The twiddle multipliers read the quarter-wave table ``u_fft/u_twiddle``. Word ``i`` (0 to 127) holds ``C = round(16384 cos(2 pi i / 512))`` in bits 31:16 and ``S = round(16384 sin(2 pi i / 512))`` in bits 15:0, both signed. Words 128 to 255 are not read. For an exponent ``e`` the table word is ``i = e mod 128`` and the quadrant ``q = e / 128`` (0 to 3) turns ``(C, S)`` into
+
+============= ========= =========
+q             c         s
+============= ========= =========
+0             C         S
+1             -S        C
+2             -C        -S
+3             S         -C
+============= ========= =========
+
+and the product of ``(a, b)`` with ``W512^e = c - j s`` is ``(sat(rnd(a c + b s, 14), W), sat(rnd(b c - a s, 14), W))``.
+
+After stage 9, ``x[p]`` is output position ``p``. Stage 1 feeds back through ``u_fft/u_delay256`` and stage 2 through ``u_fft/u_delay128`` (128 words used). Stages 3 to 9 feed back through flop chains of 64, 32, 16, 8, 4, 2 and 1 words. Each delay is exactly its depth, although a macro read takes two cycles from the address register to the read register and the butterfly returns from the read register to the write port in one cycle. Each delay macro therefore reads word ``(a + 2) mod D`` on port 1 while it writes word ``a`` on port 0, and the two ports never address one word in one cycle.
+
+``FFT_SCALE`` resets to ``0x1FF``, one halving in each stage, which can never saturate. A halving per stage keeps the full 512-fold growth of a tone inside W bits, but it leaves a one-sample burst of 8191 codes only 16 LSB high in every line. For burst interferograms software should clear the bits of the stages that do not need them. A burst whose windowed samples sum in magnitude to less than ``2^(W-1)`` never saturates with ``FFT_SCALE = 0``, and a line then keeps the burst's full height. ``FFT_OVERFLOW`` tells software that a setting was too bold.
+
+Line phase
+----------
+
+The line unit (``u_line``) takes the outputs of good frame slots only. Line ``k`` (0 to 255) is bin ``k``, which leaves at the even output position ``p = 2 bitrev_8(k)``. The lines of a frame therefore arrive every other cycle in the order ``k = bitrev_8(i)``, i = 0 to 255, starting with line 0 and ending with line 255.
+
+Each line ``(a, b)`` is written unchanged to the bin buffer (see `Rotate-accumulate`_) and enters a pipelined CORDIC in vectoring mode, one iteration a stage, with W + 4 bits for x and y.
+
+1. ``x = 4a``, ``y = 4b``, ``z = 0``. If ``a < 0``: ``x = -4a``, ``y = -4b``, ``z = 0x8000``.
+2. For ``i = 0`` to 14: if ``y >= 0`` then ``x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]``, else ``x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]``. z is 16 bits and wraps.
+3. The phase is ``phi = z`` (signed 16 bits) and the magnitude is ``mag = x >>> 2``.
+
+``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1``, which is ``round(65536 atan(2^-i) / (2 pi))``. The magnitude includes the CORDIC gain of about 1.647.
+
+The fit weight is ``w = mag >> (W - 10)``, 12 bits, for lines 1 to 255, and 0 for line 0. Line 0 is the DC bin of a real signal. Its phase is 0 or half a turn whatever the comb offset, so it would bias the fit, but it is still measured, stored and accumulated.
+
+Unwrap
+~~~~~~
+
+Each phase is unwrapped against the prediction, the offset ``o`` and spacing ``s`` that the fit unit holds (both 24-bit signed, modulo one turn).
+
+* ``p24 = o + s k`` exactly (33-bit signed, LSB 2^-24 turn)
+* ``p16 = rnd(p24, 8)`` (25-bit signed, LSB 2^-16 turn)
+* ``d = (phi - p16) mod 2^16``, read as signed 16 bits
+* ``phi_u = p16 + d`` (25-bit signed)
+
+The line unit latches ``o``, ``s`` and the fit unit's turn counters when line 0 of a frame reaches the unwrap stage, and uses them for the whole frame. Because a slot lasts 512 cycles and a fit leaves about 683 cycles after its frame's last sample, the frame in slot i is always unwrapped against the latest fit from a slot no later than i - 2, or against the seed if there is none since the run start. A frame that follows another directly therefore uses the fit of the frame before that one.
+
+Capture range. A frame is unwrapped correctly when ``|(o_true - o) + (s_true - s) k| < 1/2`` turn on every weighted line. With a zero seed this holds only for a spacing error below ``1/(2 * 255)`` turn per line, a burst within one sample of the frame mark. Software that knows roughly where the burst lies should seed the spacing with its delay from the mark in samples divided by 512, and the offset with its expected phase.
+
+Fit
+---
+
+The fit unit (``u_fit``) sums each frame's lines and keeps five forgetting sums, ``Sw``, ``Swk``, ``Swkk``, ``Swp`` and ``Swkp``, of ``w``, ``w k``, ``w k^2``, ``w phi_u`` and ``w k phi_u``. The frame sums ``Fw`` to ``Fwkp`` start at zero with line 0 of each good frame and add every line exactly.
+
+At the end of each good frame the frame sums are merged:
+
+1. Turn correction. The frame was unwrapped against a prediction that may since have been moved by whole turns (see step 5 below). With ``dO`` and ``dS`` the turns removed from offset and spacing between the latch at line 0 and now, ``Fwp -= dO Fw + dS Fwk`` and ``Fwkp -= dO Fwk + dS Fwkk``.
+2. Forgetting. Each sum ``S = S - dec(S) + F`` with ``dec(S) = S / 2^m`` rounded away from zero (``ceil`` of the magnitude with the sign of S), where m is ``FORGET`` (0 to 7). The sums of a dark frame therefore decay to exactly zero, and ``m = 0`` keeps the latest frame alone.
+3. Solve. ``det = Sw Swkk - Swk^2`` and the numerators ``No = Swkk Swp - Swk Swkp`` and ``Ns = Sw Swkp - Swk Swp`` give ``O = trunc(256 No / det)`` and ``Sp = trunc(256 Ns / det)``, both truncated towards zero, in units of 2^-24 turn and 2^-24 turn per line.
+4. Singular fits. The frame sends no fit and increments ``SINGULAR_COUNT`` if ``Sw < MIN_WEIGHT``, or ``det < Sw^2`` (a weighted spread of line index below one line), or ``O`` or ``Sp`` lies outside ``[-2^31, 2^31)``. The prediction and the sums then stay as merged, and no accumulate pass runs for the frame.
+5. Wrap. Otherwise the fit words are the low 24 bits, ``fit_offset = O mod 2^24`` and ``fit_spacing = Sp mod 2^24`` read as signed, and ``nO = (O - fit_offset) / 2^24`` and ``nS = (Sp - fit_spacing) / 2^24`` are the whole turns removed. The sums follow: ``Swp -= nO Sw + nS Swk`` and ``Swkp -= nO Swk + nS Swkk``. The prediction becomes the fit, and 8-bit turn counters (modulo 256) add ``nO`` and ``nS``. ``dO`` and ``dS`` in step 1 are the differences of these counters from the values latched with the prediction.
+6. Output. ``fit_valid`` pulses for one cycle with ``fit_offset`` and ``fit_spacing``, which hold until the next fit. The fit and the bin-buffer half of its frame go to rotate-accumulate.
+
+Without step 5 a drifting offset would either overflow the words after about 12,800 frames or, modulo a turn, unwrap new lines half a turn away from the stored sums.
+
+With every sum at its largest (m = 7, all 255 weighted lines at w = 4095 and ``|phi_u| < 2^24``), the sums fit in 27, 35, 43, 53 and 61 bits (the last two signed), and the sums are held at those widths. At run start, and in reset, all sums and turn counters are zero.
+
+Rotate-accumulate
+-----------------
+
+The bin buffer (``u_rotacc/u_bins``, 512 words) holds two frames of lines. Word ``256 h + k`` holds line ``k`` of a frame as ``{re, im}``, each the FFT's W-bit value sign-extended to 16 bits. ``h`` alternates between good frames, starting at 0 after reset.
+
+After each fit, one accumulate pass reads that frame's 256 lines in line order and rotates each by the angle ``theta = -(o + s k)``, where ``a16 = rnd((o + s k) mod 2^24, 8) mod 2^16`` and ``theta = (-a16) mod 2^16``. Rotation is a second pipelined CORDIC, one iteration a stage, with W + 4 bits for x and y.
+
+1. ``x = 4 re``, ``y = 4 im``, ``z = theta``. If bits 15 and 14 of theta differ (a quarter turn or more away): ``x = -4 re``, ``y = -4 im``, ``z = theta + 0x8000``.
+2. For ``i = 0`` to 14: if ``z >= 0`` (signed) then ``x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]``, else ``x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]``.
+3. The gain is removed: ``I = rnd(39797 x, 18)`` and ``Q = rnd(39797 y, 18)``. 39797 is ``2^16`` divided by the gain of 15 iterations.
+
+The I and Q accumulators (``u_rotacc/u_accum_i`` and ``u_accum_q``) hold 256 signed 32-bit words. A pass sets ``acc[k] = sat(acc[k] + I, 32)`` (and likewise for Q) by read, add and write. The first pass after a clear request writes ``I`` and ``Q`` in place of the sums.
+
+``HOLD`` and the clear request are sampled at the start of each pass, the cycle in which it would read line 0. With ``HOLD`` at 1 the pass is skipped entirely, so software reads a consistent spectrum. A clear request is consumed by the first pass that is not skipped. Neither ever splits a pass. ``PASS_COUNT`` counts the passes that ran.
+
+The pass of frame n runs from its fit, about L(n) + 684, for about 280 cycles. Frame n + 2 writes the same half of the bin buffer from about L(n) + 1073, so the two never meet. Host reads of the accumulators and the bin buffer use port 1 in the cycles that a pass leaves free, and wait while a port 0 write to the same word is pending in the next three cycles, so a host read always returns the value after every write issued before it.
+
+Host interface
+--------------
+
+The AXI4-Lite slave (``u_host``) runs on axi_clk and holds the configuration registers. The core half of a bridge in core_clk performs every access to the tables, the spectrum and the core status registers. A request crosses as a toggle with its address and data held until the core half toggles the acknowledge back with the response. Both toggles are plain timed registers, since the clocks are related, so a request is executed exactly once whichever core edge sees it first. Table writes and reads are accepted only in STOPPED with the pipeline drained, and are answered with SLVERR otherwise. The register map and the outcome of every collision are in the interface description.
+
+Pipeline and latency
+--------------------
+
+========================== ==================================================================== =======================
+unit                       stages                                                               latency (cycles)
+========================== ==================================================================== =======================
+sample input and window    input register, table address, two-cycle table read, multiply          to be measured
+FFT                        nine butterflies, -j, W8 and twiddle rotations, delay macros           to be measured
+line phase                 selection, quadrant, 15 CORDIC iterations, unwrap                      to be measured
+fit                        products and frame sums, merge, sequential solve                       to be measured
+fit output                 output register at the east edge                                       1
+========================== ==================================================================== =======================
+
+One sample enters per cycle and one fit leaves per frame, so a sustained stream of back-to-back frames gives one fit every 512 cycles. The fit of frame n must leave within 700 cycles of L(n), the servo loop's budget. The testbench measures the worst case as ``fit_latency_cycles``.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.5:1 at 46% utilization, counting standard cells (taps, buffers and clock cells included, fill and decap excluded) and macros over the core area. Signals route on met1 to met4. The grid uses met1 rails, met4 straps over the standard cells and met5 straps across the whole core, joined by via4 to each macro's met4 supply ring. The block's supply pins are the met5 straps.
+
+The south row holds ``u_window/u_table``, ``u_fft/u_delay256``, ``u_fft/u_delay128`` and ``u_fft/u_twiddle`` from west to east, in the order of the data flow, orientation R0 so that port 1 faces the logic. The north row holds ``u_rotacc/u_bins``, ``u_rotacc/u_accum_i`` and ``u_rotacc/u_accum_q`` from x of about 640 um to 2,520 um, orientation MX so that port 1 faces the logic. Both rows leave a channel of about 100 um to the core edge for port 0 and about 120 um between macros. The logic band between the rows, about 650 um high, holds the window and FFT stages 3 to 9 in the west, then line phase, and the fit at the east edge. Rotate-accumulate sits under the north row. The host sits in the north-west corner below its pins. Soft placement blockages cover the channels between macros, and halos keep standard cells 10 um from each macro.
+
+Pins follow the data flow: samples on the west edge, fits on the east edge, AXI4-Lite on the north edge above the host, and scan on the south edge. The clock and reset pins and both clock muxes sit on the north edge above the channel between ``u_bins`` and ``u_accum_i``, so the trunks drop straight into the logic band.
+
+Size derivation. The first estimate is about 0.55 mm2 of standard cells and 1.43 mm2 of macros (four 256x32 macros at 0.191 mm2 each in the south row, two more and the 0.285 mm2 512x32 macro in the north row). At 46% the core is (0.55 + 1.43) / 0.46 = 4.30 mm2, so 2,540 x 1,690 um at 1.5:1. The south row is 4 x 479.8 + 3 x 120 = 2,279 um wide and the north row 683.1 + 2 x 479.8 + 2 x 120 = 1,883 um. The outline is fixed at RTL freeze from the cell area of the first routed run.
+
+Clocking
+--------
+
+Each tree is rooted at its ``clock_mux`` below the clock pins and built with level-balanced ``sky130_fd_sc_hd__clkbuf`` cells. Insertion delay is at most 3.5 ns at ss on every sink, and skew among ordinary flops is at most 0.6 ns. Offsets at macro clock pins and their port registers are scheduled up to 1.5 ns, each listed with the path it serves in ``constraints/skew_schedule.tcl``. The two trees are balanced to each other within the ordinary skew limit.
+
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They sit at the leaves, one for each bank of at most 64 flops, enabled by the bank's valid. A bank with a synchronous reset includes the reset in its enable. No gate sits at a tree root. Macro clock pins and their port registers stay ungated, and an idle macro is deselected by its chip select. With acquisition stopped and core_clk running, every datapath bank is gated, and standard-cell power must stay at most 15% of full load.
+
+Timing budgets
+--------------
+
+Setup is timed at ss_100C_1v60 with 360 ps of uncertainty, and hold at ss and ff_n40C_1v95 with 50 ps. OCV is 5% early and late on cells and nets. The macros have only a typical view and are derated 25% slower and 10% faster at ss, and 20% faster and 10% slower at ff.
+
+A macro's read data arrives 0.34 to 0.48 ns after the falling clock edge in the typical view, about 0.6 ns at ss with the derate, so a read has 12 - 6 - 0.6 - 0.36 = 5.0 ns to reach its register. The delay loop of each delay macro (read register, a W + 1 bit subtract, and about 850 um of wire to the write pins) has about 7 ns. At ss a full adder or a mux4 takes about 1.2 ns and a scan flop's clock to output about 0.8 ns, so a stage holds at most seven such levels and leaves about 1.5 ns for skew, OCV and wire. Each multiplier takes two stages and each CORDIC iteration one.
+
+Size
+----
+
+========================== ===================================== ==========================
+unit                       plan at W = 14 (cells)                first synthesis (cells)
+========================== ===================================== ==========================
+window                     1,200                                 to be counted
+FFT                        16,000                                to be counted
+line phase                 4,500                                 to be counted
+fit                        8,500                                 to be counted
+rotate-accumulate          5,000                                 to be counted
+host, clocks and resets    2,500                                 to be counted
+total                      about 38,000                          to be counted
+========================== ===================================== ==========================
+
+The first synthesis is counted by unit, and W is then set within 13 to 16 to come nearest 38,000.

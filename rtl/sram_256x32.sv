@@ -1,0 +1,77 @@
+// One 256x32 1RW+1R memory macro with its port registers.
+module sram_256x32 #(
+    parameter bit WDATA_REG = 1'b1  // 0: write data goes straight to the macro pin
+) (
+    input  logic        clk,
+    input  logic        cs0,
+    input  logic        we0,
+    input  logic [7:0]  addr0,
+    input  logic [31:0] wdata0,
+    output logic [31:0] rdata0,
+    input  logic        cs1,
+    input  logic [7:0]  addr1,
+    output logic [31:0] rdata1
+);
+
+    // PORT REGISTERS
+    // Chip selects and write enable are held active low, as the macro takes them.
+    logic        csb0_q;
+    logic        web0_q;
+    logic [7:0]  addr0_q;
+    logic        csb1_q;
+    logic [7:0]  addr1_q;
+    logic [31:0] dout0;
+    logic [31:0] dout1;
+    logic [31:0] din0;
+
+    always_ff @(posedge clk) begin
+        csb0_q  <= ~cs0;
+        web0_q  <= ~we0;
+        addr0_q <= addr0;
+        csb1_q  <= ~cs1;
+        addr1_q <= addr1;
+    end
+
+    generate
+        if (WDATA_REG) begin : g_wdata_reg
+            logic [31:0] wdata0_q;
+
+            always_ff @(posedge clk) begin
+                wdata0_q <= wdata0;
+            end
+            assign din0 = wdata0_q;
+        end else begin : g_wdata_direct
+            assign din0 = wdata0;
+        end
+    endgenerate
+
+    // Read data is captured on every edge, so no logic sits in front of these registers.
+    always_ff @(posedge clk) begin
+        rdata0 <= dout0;
+        rdata1 <= dout1;
+    end
+
+    // MACRO
+    sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+        .clk0   (clk),
+        .csb0   (csb0_q),
+        .web0   (web0_q),
+        .wmask0 (4'hf),
+        .addr0  (addr0_q),
+        .din0   (din0),
+        .dout0  (dout0),
+        .clk1   (clk),
+        .csb1   (csb1_q),
+        .addr1  (addr1_q),
+        .dout1  (dout1)
+    );
+
+    // SAME-WORD CHECK
+    always_ff @(posedge clk) begin
+        if (!csb0_q && !web0_q && !csb1_q) begin
+            assert (addr0_q != addr1_q)
+            else $error("sram_256x32: write and read of word %0d in one cycle", addr0_q);
+        end
+    end
+
+endmodule
