@@ -123,7 +123,7 @@ and the product of ``(a, b)`` with ``W512^e = c - j s`` is ``(sat(rnd(a c + b s,
 
 After stage 9, ``x[p]`` is output position ``p``. Stage 1 feeds back through ``u_fft/u_delay256`` and stage 2 through ``u_fft/u_delay128`` (128 words used). Stages 3 to 9 feed back through flop chains of 64, 32, 16, 8, 4, 2 and 1 words. Each delay is exactly its depth, although a macro read takes two cycles from the address register to the read register and the butterfly returns from the read register to the write port in one cycle. Each delay macro therefore reads word ``(a + 2) mod D`` on port 1 while it writes word ``a`` on port 0, and the two ports never address one word in one cycle.
 
-``FFT_SCALE`` resets to ``0x1FF``, one halving in each stage, which can never saturate. A halving per stage keeps the full 512-fold growth of a tone inside W bits, but it leaves a one-sample burst of 8191 codes only 16 LSB high in every line. For burst interferograms software should clear the bits of the stages that do not need them. A burst whose windowed samples sum in magnitude to less than ``2^(W-1)`` never saturates with ``FFT_SCALE = 0``, and a line then keeps the burst's full height. ``FFT_OVERFLOW`` tells software that a setting was too bold.
+``FFT_SCALE`` resets to ``0x1FF``, one halving in each stage. It saturates only where a component of exactly ``-2^(W-1)`` meets a -j rotation. A halving per stage keeps the full 512-fold growth of a tone inside W bits, but it leaves a one-sample burst of 8191 codes only 16 LSB high in every line. For burst interferograms software should clear the bits of the stages that do not need them. A burst whose windowed samples sum in magnitude to less than ``2^(W-1)`` never saturates with ``FFT_SCALE = 0``, and a line then keeps the burst's full height. ``FFT_OVERFLOW`` tells software that a setting was too bold.
 
 Line phase
 ----------
@@ -161,11 +161,11 @@ The fit unit (``u_fit``) sums each frame's lines and keeps five forgetting sums,
 
 At the end of each good frame the frame sums are merged:
 
-1. Turn correction. The frame was unwrapped against a prediction that may since have been moved by whole turns (see step 5 below). With ``dO`` and ``dS`` the turns removed from offset and spacing between the latch at line 0 and now, ``Fwp -= dO Fw + dS Fwk`` and ``Fwkp -= dO Fwk + dS Fwkk``.
+1. Turn correction. The frame was unwrapped against a prediction that may since have been moved by whole turns (see step 5 below). With ``dO`` and ``dS`` the turns removed from offset and spacing between the latch at line 0 and now, ``Fwp -= 2^16 (dO Fw + dS Fwk)`` and ``Fwkp -= 2^16 (dO Fwk + dS Fwkk)``. The factor 2^16 is one turn in the LSB of ``phi_u``.
 2. Forgetting. Each sum ``S = S - dec(S) + F`` with ``dec(S) = S / 2^m`` rounded away from zero (``ceil`` of the magnitude with the sign of S), where m is ``FORGET`` (0 to 7). The sums of a dark frame therefore decay to exactly zero, and ``m = 0`` keeps the latest frame alone.
 3. Solve. ``det = Sw Swkk - Swk^2`` and the numerators ``No = Swkk Swp - Swk Swkp`` and ``Ns = Sw Swkp - Swk Swp`` give ``O = trunc(256 No / det)`` and ``Sp = trunc(256 Ns / det)``, both truncated towards zero, in units of 2^-24 turn and 2^-24 turn per line.
-4. Singular fits. The frame sends no fit and increments ``SINGULAR_COUNT`` if ``Sw < MIN_WEIGHT``, or ``det < Sw^2`` (a weighted spread of line index below one line), or ``O`` or ``Sp`` lies outside ``[-2^31, 2^31)``. The prediction and the sums then stay as merged, and no accumulate pass runs for the frame.
-5. Wrap. Otherwise the fit words are the low 24 bits, ``fit_offset = O mod 2^24`` and ``fit_spacing = Sp mod 2^24`` read as signed, and ``nO = (O - fit_offset) / 2^24`` and ``nS = (Sp - fit_spacing) / 2^24`` are the whole turns removed. The sums follow: ``Swp -= nO Sw + nS Swk`` and ``Swkp -= nO Swk + nS Swkk``. The prediction becomes the fit, and 8-bit turn counters (modulo 256) add ``nO`` and ``nS``. ``dO`` and ``dS`` in step 1 are the differences of these counters from the values latched with the prediction.
+4. Singular fits. The frame sends no fit and increments ``SINGULAR_COUNT`` if ``Sw < MIN_WEIGHT``, or ``det < Sw^2`` (a weighted spread of line index below one line), or ``det = 0``, or ``O`` or ``Sp`` lies outside ``[-2^31, 2^31)``. The prediction and the sums then stay as merged, and no accumulate pass runs for the frame.
+5. Wrap. Otherwise the fit words are the low 24 bits, ``fit_offset = O mod 2^24`` and ``fit_spacing = Sp mod 2^24`` read as signed, and ``nO = (O - fit_offset) / 2^24`` and ``nS = (Sp - fit_spacing) / 2^24`` are the whole turns removed. The sums follow: ``Swp -= 2^16 (nO Sw + nS Swk)`` and ``Swkp -= 2^16 (nO Swk + nS Swkk)``. The prediction becomes the fit, and 8-bit turn counters (modulo 256) add ``nO`` and ``nS``. ``dO`` and ``dS`` in step 1 are the differences of these counters from the values latched with the prediction, read as signed 8-bit numbers.
 6. Output. ``fit_valid`` pulses for one cycle with ``fit_offset`` and ``fit_spacing``, which hold until the next fit. The fit and the bin-buffer half of its frame go to rotate-accumulate.
 
 Without step 5 a drifting offset would either overflow the words after about 12,800 frames or, modulo a turn, unwrap new lines half a turn away from the stored sums.
@@ -175,7 +175,7 @@ With every sum at its largest (m = 7, all 255 weighted lines at w = 4095 and ``|
 Rotate-accumulate
 -----------------
 
-The bin buffer (``u_rotacc/u_bins``, 512 words) holds two frames of lines. Word ``256 h + k`` holds line ``k`` of a frame as ``{re, im}``, each the FFT's W-bit value sign-extended to 16 bits. ``h`` alternates between good frames, starting at 0 after reset.
+The bin buffer (``u_rotacc/u_bins``, 512 words) holds two frames of lines. Word ``256 h + k`` holds line ``k`` of a frame as ``{re, im}``, each the FFT's W-bit value sign-extended to 16 bits. ``h`` alternates between good frames, singular ones included, and returns to 0 only at a core reset.
 
 After each fit, one accumulate pass reads that frame's 256 lines in line order and rotates each by the angle ``theta = -(o + s k)``, where ``a16 = rnd((o + s k) mod 2^24, 8) mod 2^16`` and ``theta = (-a16) mod 2^16``. Rotation is a second pipelined CORDIC, one iteration a stage, with W + 4 bits for x and y.
 
