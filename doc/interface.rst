@@ -123,7 +123,7 @@ a frame whose sample_valid drops or whose next mark comes early   the frame slot
 mark during a zero slot                                           ignored, the next mark after the FFT stops starts a frame
 read and write waiting in the same cycle                          the kind that was not served last goes first
 W1C and a new event on the same STATUS bit in one cycle           the bit stays set
-core_rst_n asserted with a bridge request in flight               the request is dropped, the host gets SLVERR, and no later access sees its effect
+core_rst_n asserted with a bridge request in flight               the host gets SLVERR. A request not yet executed is dropped. A table write that the core half had already performed stays in the table
 axi_rst_n asserted with a bridge request in flight                the request is dropped in both halves, and the first access after reset gets its own response
 access in the first cycle after a reset ends                      waits with READY low until the slave leaves reset, then completes normally
 ================================================================= =================================================================================================

@@ -90,7 +90,7 @@ The transform is defined on an array ``x[0..511]`` of complex values, the slot's
 
 Butterfly of stage s (s = 1 to 9, distance ``D = 2^(9-s)``): for every ``p`` whose bit ``9-s`` is 0, with ``a = x[p]`` and ``b = x[p + D]``, ``x[p] = f(a + b)`` and ``x[p + D] = f(a - b)`` for each component, where
 
-``f(v) = (v + 1) >>> 1`` if bit ``s-1`` of ``FFT_SCALE`` is 1, else ``f(v) = sat(v, W)``.
+``f(v) = sat((v + 1) >>> 1, W)`` if bit ``s-1`` of ``FFT_SCALE`` is 1, else ``f(v) = sat(v, W)``. The halved difference of the two extreme codes is ``2^(W-1)``, which needs the saturation.
 
 ================ ============================================== =======================================================================
 after stage      applies where                                  rotation
@@ -123,7 +123,7 @@ and the product of ``(a, b)`` with ``W512^e = c - j s`` is ``(sat(rnd(a c + b s,
 
 After stage 9, ``x[p]`` is output position ``p``. Stage 1 feeds back through ``u_fft/u_delay256`` and stage 2 through ``u_fft/u_delay128`` (128 words used). Stages 3 to 9 feed back through flop chains of 64, 32, 16, 8, 4, 2 and 1 words. Each delay is exactly its depth, although a macro read takes two cycles from the address register to the read register and the butterfly returns from the read register to the write port in one cycle. Each delay macro therefore reads word ``(a + 2) mod D`` on port 1 while it writes word ``a`` on port 0, and the two ports never address one word in one cycle.
 
-``FFT_SCALE`` resets to ``0x1FF``, one halving in each stage. It saturates only where a component of exactly ``-2^(W-1)`` meets a -j rotation. A halving per stage keeps the full 512-fold growth of a tone inside W bits, but it leaves a one-sample burst of 8191 codes only 16 LSB high in every line. For burst interferograms software should clear the bits of the stages that do not need them. A burst whose windowed samples sum in magnitude to less than ``2^(W-1)`` never saturates with ``FFT_SCALE = 0``, and a line then keeps the burst's full height. ``FFT_OVERFLOW`` tells software that a setting was too bold.
+``FFT_SCALE`` resets to ``0x1FF``, one halving in each stage. It saturates only at the extreme codes, where a halved difference reaches ``2^(W-1)`` or a component of exactly ``-2^(W-1)`` meets a -j rotation. A halving per stage keeps the full 512-fold growth of a tone inside W bits, but it leaves a one-sample burst of 8191 codes only 16 LSB high in every line. For burst interferograms software should clear the bits of the stages that do not need them. A burst whose windowed samples sum in magnitude to less than ``2^(W-1)`` never saturates with ``FFT_SCALE = 0``, and a line then keeps the burst's full height. ``FFT_OVERFLOW`` tells software that a setting was too bold.
 
 Line phase
 ----------

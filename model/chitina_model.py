@@ -158,10 +158,10 @@ def fft(data, scale, width, twiddles):
             difference_real = real[p] - real[q]
             difference_imag = imag[p] - imag[q]
             if halve:
-                real[p] = (sum_real + 1) >> 1
-                imag[p] = (sum_imag + 1) >> 1
-                real[q] = (difference_real + 1) >> 1
-                imag[q] = (difference_imag + 1) >> 1
+                real[p] = limit((sum_real + 1) >> 1)
+                imag[p] = limit((sum_imag + 1) >> 1)
+                real[q] = limit((difference_real + 1) >> 1)
+                imag[q] = limit((difference_imag + 1) >> 1)
             else:
                 real[p] = limit(sum_real)
                 imag[p] = limit(sum_imag)

@@ -3,6 +3,7 @@ module sram_256x32 #(
     parameter bit WDATA_REG = 1'b1  // 0: write data goes straight to the macro pin
 ) (
     input  logic        clk,
+    input  logic        rst_n,
     input  logic        cs0,
     input  logic        we0,
     input  logic [7:0]  addr0,
@@ -25,10 +26,19 @@ module sram_256x32 #(
     logic [31:0] din0;
 
     always_ff @(posedge clk) begin
-        csb0_q  <= ~cs0;
-        web0_q  <= ~we0;
+        if (!rst_n) begin
+            csb0_q <= 1'b1;
+            web0_q <= 1'b1;
+            csb1_q <= 1'b1;
+        end else begin
+            csb0_q <= ~cs0;
+            web0_q <= ~we0;
+            csb1_q <= ~cs1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
         addr0_q <= addr0;
-        csb1_q  <= ~cs1;
         addr1_q <= addr1;
     end
 
@@ -68,7 +78,7 @@ module sram_256x32 #(
 
     // SAME-WORD CHECK
     always_ff @(posedge clk) begin
-        if (!csb0_q && !web0_q && !csb1_q) begin
+        if (rst_n && !csb0_q && !web0_q && !csb1_q) begin
             assert (addr0_q != addr1_q)
             else $error("sram_256x32: write and read of word %0d in one cycle", addr0_q);
         end
