@@ -286,7 +286,7 @@ def generate(case, width, out):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("--width", type=int, default=14, choices=range(13, 17), metavar="13..16")
+    parser.add_argument("--width", type=int, default=13, choices=range(13, 17), metavar="13..16")
     parser.add_argument("--case", action="append", help="generate only this case (repeatable)")
     arguments = parser.parse_args()
 

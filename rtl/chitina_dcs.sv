@@ -1,6 +1,6 @@
 // Chitina-DCS dual-comb line tracking engine.
 module chitina_dcs #(
-    parameter int FFT_WIDTH = 14
+    parameter int FFT_WIDTH = 13
 ) (
     input  logic        core_clk,
     input  logic        axi_clk,
