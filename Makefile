@@ -18,6 +18,6 @@ cases-check:
 
 # SIGN-OFF
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
 ci: model-check cases-check signoff-function
