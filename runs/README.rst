@@ -1,0 +1,14 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack is setup at ss_100C_1v60 from the flow's own report at the stage reached, with estimated parasitics and ideal clocks. Area is standard-cell area without taps.
+
+==== ========== ============= ========= ========== ========== ======= ========= ============ ==================================================
+run  commit     stage         WNS (ns)  TNS (ns)   hold (ns)  overflow DRC       area (mm2)   note
+==== ========== ============= ========= ========== ========== ======= ========= ============ ==================================================
+R01  883423c    synthesis     -2.72     -192.8     not run    not run not run   0.737        ABC area script, 128,143 cells
+R01  883423c    synthesis     -3.62     -375.4     not run    not run not run   0.678        ABC speed script, 77,027 cells
+R02  883423c    placement     -3.59     -420.8     not run    not run not run   0.845        width 14, after repair_design, before repair_timing
+==== ========== ============= ========= ========== ========== ======= ========= ============ ==================================================
+
+Records of the runs that decided something: ``r01_synthesis_script.rst``, ``r02_first_placement.rst``.
