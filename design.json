@@ -14,6 +14,7 @@
     "rtl/fft_twiddle_multiplier.sv",
     "rtl/fft_unit.sv",
     "rtl/fit_adder.sv",
+    "rtl/fit_carry_save.sv",
     "rtl/fit_divider.sv",
     "rtl/fit_mac.sv",
     "rtl/fit_register.sv",

@@ -1,14 +1,15 @@
 // Radix-2 butterfly of one FFT stage with its feedback through a flop chain.
 module fft_butterfly #(
-    parameter int WIDTH  = 14,
-    parameter int DEPTH  = 64,    // feedback words, 2^(9-s) in stage s
-    parameter bit ROTATE = 1'b0   // -j rotation after this stage
+    parameter int         WIDTH          = 14,
+    parameter int         DEPTH          = 64,    // feedback words, 2^(9-s) in stage s
+    parameter bit         ROTATE         = 1'b0,  // -j rotation after this stage
+    parameter logic [8:0] RESET_POSITION = '0     // slot position of the input word after reset
 ) (
     input  logic                    clk,
+    input  logic                    rst_n,
     input  logic                    scan_en,
     input  logic                    advance,
     input  logic                    scale,
-    input  logic [8:0]              position,  // slot position of the input word
     input  logic signed [WIDTH-1:0] in_re,
     input  logic signed [WIDTH-1:0] in_im,
     output logic signed [WIDTH-1:0] out_re,
@@ -55,6 +56,25 @@ module fft_butterfly #(
         end
         return {1'b0, -value};
     endfunction
+
+    // POSITION COUNTER
+    logic              position_clock;
+    logic [HALF_BIT:0] position;  // low bits of the input word's slot position
+
+    clock_gate u_position_gate (
+        .clk         (clk),
+        .enable      (advance || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (position_clock)
+    );
+
+    always_ff @(posedge position_clock) begin
+        if (!rst_n) begin
+            position <= RESET_POSITION[HALF_BIT:0];
+        end else begin
+            position <= position + 1'b1;
+        end
+    end
 
     // FEEDBACK CHAIN
     logic [BANKS-1:0]        chain_clock;

@@ -1,11 +1,11 @@
-// Tree of 3:2 compressors that reduces a set of rows to a sum row and a carry row.
+// Tree of 3:2 compressors that reduces a set of rows to a few rows of the same sum.
 module fft_carry_save #(
-    parameter int ROWS = 8,
-    parameter int BITS = 32
+    parameter int ROWS    = 8,
+    parameter int BITS    = 32,
+    parameter int REDUCED = 2   // rows left
 ) (
-    input  logic [ROWS-1:0][BITS-1:0] rows,
-    output logic [BITS-1:0]           sum,
-    output logic [BITS-1:0]           carry
+    input  logic [ROWS-1:0][BITS-1:0]    rows,
+    output logic [REDUCED-1:0][BITS-1:0] reduced
 );
 
     // Rows left after a number of compressor levels
@@ -21,7 +21,7 @@ module fft_carry_save #(
     function automatic int level_count();
         int levels;
         levels = 0;
-        while (rows_after(levels) > 2) begin
+        while (rows_after(levels) > REDUCED) begin
             levels++;
         end
         return levels;
@@ -56,7 +56,6 @@ module fft_carry_save #(
         end
     end
 
-    assign sum   = g_level[LEVELS].row[0];
-    assign carry = g_level[LEVELS].row[1];
+    assign reduced = g_level[LEVELS].row;
 
 endmodule

@@ -1,4 +1,4 @@
-// Sum of two signed products in carry-save form, from radix-4 Booth rows.
+// Sum of two signed products as three rows, from radix-4 Booth rows.
 module fft_product_sum #(
     parameter int WIDTH         = 14,
     parameter bit NEGATE_SECOND = 1'b0,  // subtract the second product
@@ -11,8 +11,7 @@ module fft_product_sum #(
     input  logic signed [16:0]      factor_first,
     input  logic signed [WIDTH-1:0] data_second,
     input  logic signed [16:0]      factor_second,
-    output logic [WIDTH+16:0]       sum,
-    output logic [WIDTH+16:0]       carry
+    output logic [2:0][WIDTH+16:0]  terms      // rows whose sum is the result
 );
 
     localparam int BITS   = WIDTH + 17;
@@ -40,8 +39,7 @@ module fft_product_sum #(
     logic [DIGITS-1:0]         negative_first;
     logic [DIGITS-1:0]         negative_second;
     logic [ROWS-1:0][BITS-1:0] rows;
-    logic [BITS-1:0]           sum_next;
-    logic [BITS-1:0]           carry_next;
+    logic [2:0][BITS-1:0]      terms_next;
 
     for (genvar digit = 0; digit < DIGITS; digit++) begin : g_digit
         logic [2:0]  group_first;
@@ -91,39 +89,30 @@ module fft_product_sum #(
     assign rows[ROWS-2] = correction() | (BITS'(negative_first[DIGITS-1]) << (2 * DIGITS - 2));
     assign rows[ROWS-1] = BITS'(negative_second[DIGITS-1]) << (2 * DIGITS - 2);
 
+    // The tree stops at three rows and its last level runs before the final adder, which balances the two stages.
     fft_carry_save #(
-        .ROWS (ROWS),
-        .BITS (BITS)
+        .ROWS    (ROWS),
+        .BITS    (BITS),
+        .REDUCED (3)
     ) u_tree (
-        .rows  (rows),
-        .sum   (sum_next),
-        .carry (carry_next)
+        .rows    (rows),
+        .reduced (terms_next)
     );
 
-    // CARRY-SAVE REGISTERS
-    logic sum_clock;
-    logic carry_clock;
+    // TERM REGISTERS
+    logic [2:0] term_clock;
 
-    clock_gate u_sum_gate (
-        .clk         (clk),
-        .enable      (advance),
-        .test_enable (scan_en),
-        .gated_clk   (sum_clock)
-    );
+    for (genvar term = 0; term < 3; term++) begin : g_term
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (advance),
+            .test_enable (scan_en),
+            .gated_clk   (term_clock[term])
+        );
 
-    clock_gate u_carry_gate (
-        .clk         (clk),
-        .enable      (advance),
-        .test_enable (scan_en),
-        .gated_clk   (carry_clock)
-    );
-
-    always_ff @(posedge sum_clock) begin
-        sum <= sum_next;
-    end
-
-    always_ff @(posedge carry_clock) begin
-        carry <= carry_next;
+        always_ff @(posedge term_clock[term]) begin
+            terms[term] <= terms_next[term];
+        end
     end
 
 endmodule

@@ -1,12 +1,13 @@
 // Rotation by a power of W8 after FFT stages 2, 5 and 8.
 module fft_rotate_w8 #(
-    parameter int WIDTH = 14,
-    parameter int BIT   = 6   // position bit of the rotated words
+    parameter int         WIDTH          = 14,
+    parameter int         BIT            = 6,   // position bit of the rotated words
+    parameter logic [8:0] RESET_POSITION = '0   // slot position of the input word after reset
 ) (
     input  logic                    clk,
+    input  logic                    rst_n,
     input  logic                    scan_en,
     input  logic                    advance,
-    input  logic [8:0]              position,  // slot position of the input word
     input  logic signed [WIDTH-1:0] in_re,
     input  logic signed [WIDTH-1:0] in_im,
     output logic signed [WIDTH-1:0] out_re,
@@ -16,7 +17,10 @@ module fft_rotate_w8 #(
 
     localparam int K    = 11585;  // 1/sqrt(2), 14 fractional bits
     localparam int HALF = 8192;
-    localparam int BITS = WIDTH + 17;
+    localparam int BITS = WIDTH + 15;
+
+    // K is 2^13 + 2^11 + 2^10 + 2^8 + 2^6 + 1
+    localparam logic [5:0][3:0] SHIFTS = {4'd13, 4'd11, 4'd10, 4'd8, 4'd6, 4'd0};
 
     // Saturated negation, flag on top
     function automatic logic [WIDTH:0] negate(input logic signed [WIDTH-1:0] value);
@@ -27,12 +31,42 @@ module fft_rotate_w8 #(
     endfunction
 
     // Saturation, flag on top
-    function automatic logic [WIDTH:0] clamp(input logic signed [WIDTH+2:0] value);
-        if (value[WIDTH+2:WIDTH-1] == '0 || value[WIDTH+2:WIDTH-1] == '1) begin
+    function automatic logic [WIDTH:0] clamp(input logic signed [WIDTH:0] value);
+        if (value[WIDTH] == value[WIDTH-1]) begin
             return {1'b0, value[WIDTH-1:0]};
         end
-        return {1'b1, value[WIDTH+2], {(WIDTH - 1){~value[WIDTH+2]}}};
+        return {1'b1, value[WIDTH], {(WIDTH - 1){~value[WIDTH]}}};
     endfunction
+
+    // The rows carry their inverted sign bit without extension, and this constant removes the
+    // 2^(WIDTH+shift) that each inverted sign adds. It also holds the rounding half.
+    function automatic logic [BITS-1:0] correction();
+        logic [BITS-1:0] value;
+        value = BITS'(HALF);
+        for (int row = 0; row < 6; row++) begin
+            value = value - (BITS'(1) << (WIDTH + SHIFTS[row]));
+        end
+        return value;
+    endfunction
+
+    // POSITION COUNTER
+    logic           position_clock;
+    logic [BIT+2:0] position;  // low bits of the input word's slot position
+
+    clock_gate u_position_gate (
+        .clk         (clk),
+        .enable      (advance || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (position_clock)
+    );
+
+    always_ff @(posedge position_clock) begin
+        if (!rst_n) begin
+            position <= RESET_POSITION[BIT+2:0];
+        end else begin
+            position <= position + 1'b1;
+        end
+    end
 
     // OPERANDS
     logic [1:0]            power;
@@ -50,7 +84,7 @@ module fft_rotate_w8 #(
     assign difference = in_im - in_re;
     assign negated    = negate(in_re);
 
-    // For m = 3 the imaginary operand is the complement of a + b, and K is added back after the multiplication.
+    // For m = 3 the imaginary operand is the complement of a + b, and K is added back in the tree.
     always_comb begin
         operand_re_next = in_re;
         operand_im_next = in_im;
@@ -103,50 +137,105 @@ module fft_rotate_w8 #(
         flag       <= flag_next;
     end
 
-    // PRODUCTS
-    // K is 2^13 + 2^11 + 2^10 + 2^8 + 2^6 + 1, so each product is a tree of six shifted operands.
+    // PRODUCT TREES
+    logic [WIDTH:0]       biased_re;
+    logic [WIDTH:0]       biased_im;
     logic [6:0][BITS-1:0] rows_re;
     logic [6:0][BITS-1:0] rows_im;
-    logic [BITS-1:0]      sum_re;
-    logic [BITS-1:0]      carry_re;
-    logic [BITS-1:0]      sum_im;
-    logic [BITS-1:0]      carry_im;
-    logic [BITS-1:0]      product_re;
-    logic [BITS-1:0]      product_im;
-    logic [WIDTH:0]       rotated_re;
-    logic [WIDTH:0]       rotated_im;
+    logic [BITS-1:0]      sum_re_next;
+    logic [BITS-1:0]      carry_re_next;
+    logic [BITS-1:0]      sum_im_next;
+    logic [BITS-1:0]      carry_im_next;
 
-    assign rows_re = {
-        BITS'(operand_re) << 13, BITS'(operand_re) << 11, BITS'(operand_re) << 10,
-        BITS'(operand_re) << 8, BITS'(operand_re) << 6, BITS'(operand_re), BITS'(HALF)
-    };
-    assign rows_im = {
-        BITS'(operand_im) << 13, BITS'(operand_im) << 11, BITS'(operand_im) << 10,
-        BITS'(operand_im) << 8, BITS'(operand_im) << 6, BITS'(operand_im), complement ? BITS'(HALF + K) : BITS'(HALF)
-    };
+    assign biased_re = {~operand_re[WIDTH], operand_re[WIDTH-1:0]};
+    assign biased_im = {~operand_im[WIDTH], operand_im[WIDTH-1:0]};
+
+    for (genvar row = 0; row < 6; row++) begin : g_row
+        assign rows_re[row] = BITS'(biased_re) << SHIFTS[row];
+        assign rows_im[row] = BITS'(biased_im) << SHIFTS[row];
+    end
+
+    assign rows_re[6] = correction();
+    assign rows_im[6] = complement ? correction() + BITS'(K) : correction();
 
     fft_carry_save #(
         .ROWS (7),
         .BITS (BITS)
     ) u_real_tree (
-        .rows  (rows_re),
-        .sum   (sum_re),
-        .carry (carry_re)
+        .rows    (rows_re),
+        .reduced ({carry_re_next, sum_re_next})
     );
 
     fft_carry_save #(
         .ROWS (7),
         .BITS (BITS)
     ) u_imaginary_tree (
-        .rows  (rows_im),
-        .sum   (sum_im),
-        .carry (carry_im)
+        .rows    (rows_im),
+        .reduced ({carry_im_next, sum_im_next})
     );
+
+    // CARRY-SAVE REGISTERS
+    // Words that are not multiplied pass beside the trees.
+    logic                    real_clock;
+    logic                    imaginary_clock;
+    logic                    bypass_clock;
+    logic [BITS-1:0]         sum_re;
+    logic [BITS-1:0]         carry_re;
+    logic [BITS-1:0]         sum_im;
+    logic [BITS-1:0]         carry_im;
+    logic signed [WIDTH-1:0] bypass_re;
+    logic signed [WIDTH-1:0] bypass_im;
+    logic                    bypass;
+    logic                    bypass_flag;
+
+    clock_gate u_real_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (scan_en),
+        .gated_clk   (real_clock)
+    );
+
+    clock_gate u_imaginary_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (scan_en),
+        .gated_clk   (imaginary_clock)
+    );
+
+    clock_gate u_bypass_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (scan_en),
+        .gated_clk   (bypass_clock)
+    );
+
+    always_ff @(posedge real_clock) begin
+        sum_re   <= sum_re_next;
+        carry_re <= carry_re_next;
+    end
+
+    always_ff @(posedge imaginary_clock) begin
+        sum_im   <= sum_im_next;
+        carry_im <= carry_im_next;
+    end
+
+    always_ff @(posedge bypass_clock) begin
+        bypass_re   <= operand_re[WIDTH-1:0];
+        bypass_im   <= operand_im[WIDTH-1:0];
+        bypass      <= !multiply;
+        bypass_flag <= flag;
+    end
+
+    // FINAL ADDERS
+    logic [BITS-1:0] product_re;
+    logic [BITS-1:0] product_im;
+    logic [WIDTH:0]  rotated_re;
+    logic [WIDTH:0]  rotated_im;
 
     assign product_re = sum_re + carry_re;
     assign product_im = sum_im + carry_im;
-    assign rotated_re = clamp(product_re[WIDTH+16:14]);
-    assign rotated_im = clamp(product_im[WIDTH+16:14]);
+    assign rotated_re = clamp(product_re[BITS-1:14]);
+    assign rotated_im = clamp(product_im[BITS-1:14]);
 
     // OUTPUT REGISTER
     logic output_clock;
@@ -159,14 +248,14 @@ module fft_rotate_w8 #(
     );
 
     always_ff @(posedge output_clock) begin
-        if (multiply) begin
+        if (bypass) begin
+            out_re   <= bypass_re;
+            out_im   <= bypass_im;
+            overflow <= bypass_flag;
+        end else begin
             out_re   <= rotated_re[WIDTH-1:0];
             out_im   <= rotated_im[WIDTH-1:0];
             overflow <= rotated_re[WIDTH] | rotated_im[WIDTH];
-        end else begin
-            out_re   <= operand_re[WIDTH-1:0];
-            out_im   <= operand_im[WIDTH-1:0];
-            overflow <= flag;
         end
     end
 

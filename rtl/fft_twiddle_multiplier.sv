@@ -1,12 +1,13 @@
 // Twiddle multiplication after FFT stages 3 and 6 from the quarter-wave table.
 module fft_twiddle_multiplier #(
-    parameter int WIDTH = 14,
-    parameter int STAGE = 3
+    parameter int         WIDTH          = 14,
+    parameter int         STAGE          = 3,
+    parameter logic [8:0] RESET_POSITION = '0   // slot position of the input word after reset
 ) (
     input  logic                    clk,
+    input  logic                    rst_n,
     input  logic                    scan_en,
     input  logic                    advance,
-    input  logic [8:0]              table_position,  // slot position of the word entering four cycles later
     output logic [6:0]              table_address,
     input  logic [31:0]             table_word,      // table read register, {C, S}
     input  logic signed [WIDTH-1:0] in_re,
@@ -26,14 +27,49 @@ module fft_twiddle_multiplier #(
         return {1'b1, value[WIDTH+2], {(WIDTH - 1){~value[WIDTH+2]}}};
     endfunction
 
+    // POSITION COUNTER
+    // The counter runs five words ahead of the input: one cycle for the exponent register, three
+    // for the table read and one for the twiddle register.
+    logic                  position_clock;
+    logic [FIELD_BITS+2:0] position;  // low bits of the slot position
+
+    clock_gate u_position_gate (
+        .clk         (clk),
+        .enable      (advance || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (position_clock)
+    );
+
+    always_ff @(posedge position_clock) begin
+        if (!rst_n) begin
+            position <= (FIELD_BITS+3)'(RESET_POSITION + 9'd5);
+        end else begin
+            position <= position + 1'b1;
+        end
+    end
+
     // EXPONENT
     logic [2:0] group;
     logic [8:0] product;
+    logic [8:0] exponent_next;
+    logic       exponent_clock;
     logic [8:0] exponent;
 
-    assign group         = {table_position[FIELD_BITS], table_position[FIELD_BITS+1], table_position[FIELD_BITS+2]};
-    assign product       = table_position[FIELD_BITS-1:0] * group;
-    assign exponent      = product << (STAGE - 3);
+    assign group         = {position[FIELD_BITS], position[FIELD_BITS+1], position[FIELD_BITS+2]};
+    assign product       = position[FIELD_BITS-1:0] * group;
+    assign exponent_next = product << (STAGE - 3);
+
+    clock_gate u_exponent_gate (
+        .clk         (clk),
+        .enable      (advance),
+        .test_enable (scan_en),
+        .gated_clk   (exponent_clock)
+    );
+
+    always_ff @(posedge exponent_clock) begin
+        exponent <= exponent_next;
+    end
+
     assign table_address = exponent[6:0];
 
     // QUADRANT
@@ -85,10 +121,8 @@ module fft_twiddle_multiplier #(
     end
 
     // PRODUCTS
-    logic [WIDTH+16:0] sum_re;
-    logic [WIDTH+16:0] carry_re;
-    logic [WIDTH+16:0] sum_im;
-    logic [WIDTH+16:0] carry_im;
+    logic [2:0][WIDTH+16:0] terms_re;
+    logic [2:0][WIDTH+16:0] terms_im;
 
     fft_product_sum #(
         .WIDTH         (WIDTH),
@@ -101,8 +135,7 @@ module fft_twiddle_multiplier #(
         .factor_first  (twiddle_cos),
         .data_second   (in_im),
         .factor_second (twiddle_sin),
-        .sum           (sum_re),
-        .carry         (carry_re)
+        .terms         (terms_re)
     );
 
     fft_product_sum #(
@@ -116,18 +149,35 @@ module fft_twiddle_multiplier #(
         .factor_first  (twiddle_cos),
         .data_second   (in_re),
         .factor_second (twiddle_sin),
-        .sum           (sum_im),
-        .carry         (carry_im)
+        .terms         (terms_im)
     );
 
     // FINAL ADDERS
+    logic [1:0][WIDTH+16:0]   reduced_re;
+    logic [1:0][WIDTH+16:0]   reduced_im;
     logic signed [WIDTH+16:0] total_re;
     logic signed [WIDTH+16:0] total_im;
     logic [WIDTH:0]           rotated_re;
     logic [WIDTH:0]           rotated_im;
 
-    assign total_re   = sum_re + carry_re;
-    assign total_im   = sum_im + carry_im;
+    fft_carry_save #(
+        .ROWS (3),
+        .BITS (WIDTH + 17)
+    ) u_real_level (
+        .rows    (terms_re),
+        .reduced (reduced_re)
+    );
+
+    fft_carry_save #(
+        .ROWS (3),
+        .BITS (WIDTH + 17)
+    ) u_imaginary_level (
+        .rows    (terms_im),
+        .reduced (reduced_im)
+    );
+
+    assign total_re   = reduced_re[0] + reduced_re[1];
+    assign total_im   = reduced_im[0] + reduced_im[1];
     assign rotated_re = clamp(total_re[WIDTH+16:14]);
     assign rotated_im = clamp(total_im[WIDTH+16:14]);
 

@@ -32,23 +32,25 @@ module fft_unit #(
     localparam int OFFSET_STAGE1   = 1;
     localparam int OFFSET_STAGE2   = OFFSET_STAGE1 + 256 + 2;
     localparam int OFFSET_ROTATE2  = OFFSET_STAGE2 + 128 + 1;
-    localparam int OFFSET_STAGE3   = OFFSET_ROTATE2 + 2;
+    localparam int OFFSET_STAGE3   = OFFSET_ROTATE2 + 3;
     localparam int OFFSET_TWIDDLE3 = OFFSET_STAGE3 + 64 + 1;
     localparam int OFFSET_STAGE4   = OFFSET_TWIDDLE3 + 2;
     localparam int OFFSET_STAGE5   = OFFSET_STAGE4 + 32 + 1;
     localparam int OFFSET_ROTATE5  = OFFSET_STAGE5 + 16 + 1;
-    localparam int OFFSET_STAGE6   = OFFSET_ROTATE5 + 2;
+    localparam int OFFSET_STAGE6   = OFFSET_ROTATE5 + 3;
     localparam int OFFSET_TWIDDLE6 = OFFSET_STAGE6 + 8 + 1;
     localparam int OFFSET_STAGE7   = OFFSET_TWIDDLE6 + 2;
     localparam int OFFSET_STAGE8   = OFFSET_STAGE7 + 4 + 1;
     localparam int OFFSET_ROTATE8  = OFFSET_STAGE8 + 2 + 1;
-    localparam int OFFSET_STAGE9   = OFFSET_ROTATE8 + 2;
+    localparam int OFFSET_STAGE9   = OFFSET_ROTATE8 + 3;
     localparam int OFFSET_OUTPUT   = OFFSET_STAGE9 + 1 + 1;
 
     // CONTROL
     // position resets to the last word of a slot, as after a stop, because the delay macros take the
     // address of the first word in the cycle of win_first. fill counts the enabled cycles since the FFT
     // last started, up to the full pipeline, and clears in the first cycle with win_valid low.
+    // Stages 3 to 9 keep their own position counters, reset to match position, so that no position bus
+    // crosses the FFT. They stay in step because every slot runs 512 enabled cycles, which is asserted.
     logic             control_clock;
     logic [8:0]       position;       // slot position of the stage 1 input register
     logic [9:0]       fill;
@@ -95,6 +97,14 @@ module fft_unit #(
             fft_first    <= 1'b0;
             fft_good     <= 1'b0;
             fft_overflow <= 1'b0;
+        end
+    end
+
+    // SLOT ALIGNMENT
+    always_ff @(posedge clk) begin
+        if (rst_n && win_valid) begin
+            assert (win_first == (position == '1))
+            else $error("fft_unit: win_first at slot position %0d", position + 9'd1);
         end
     end
 
@@ -212,13 +222,14 @@ module fft_unit #(
     logic                rotate2_overflow;
 
     fft_rotate_w8 #(
-        .WIDTH (W),
-        .BIT   (6)
+        .WIDTH          (W),
+        .BIT            (6),
+        .RESET_POSITION (9'(-OFFSET_ROTATE2))
     ) u_rotate2 (
         .clk      (clk),
+        .rst_n    (rst_n),
         .scan_en  (scan_en),
         .advance  (win_valid),
-        .position (position - 9'(OFFSET_ROTATE2 - 1)),
         .in_re    (stage2_re),
         .in_im    (stage2_im),
         .out_re   (rotate2_re),
@@ -232,15 +243,16 @@ module fft_unit #(
     logic                stage3_overflow;
 
     fft_butterfly #(
-        .WIDTH  (W),
-        .DEPTH  (64),
-        .ROTATE (1'b0)
+        .WIDTH          (W),
+        .DEPTH          (64),
+        .ROTATE         (1'b0),
+        .RESET_POSITION (9'(-OFFSET_STAGE3))
     ) u_stage3 (
         .clk      (clk),
+        .rst_n    (rst_n),
         .scan_en  (scan_en),
         .advance  (win_valid),
         .scale    (scale[2]),
-        .position (position - 9'(OFFSET_STAGE3 - 1)),
         .in_re    (rotate2_re),
         .in_im    (rotate2_im),
         .out_re   (stage3_re),
@@ -272,13 +284,14 @@ module fft_unit #(
     );
 
     fft_twiddle_multiplier #(
-        .WIDTH (W),
-        .STAGE (3)
+        .WIDTH          (W),
+        .STAGE          (3),
+        .RESET_POSITION (9'(-OFFSET_TWIDDLE3))
     ) u_twiddle3 (
         .clk            (clk),
+        .rst_n          (rst_n),
         .scan_en        (scan_en),
         .advance        (win_valid),
-        .table_position (position - 9'(OFFSET_TWIDDLE3 - 5)),
         .table_address  (twiddle3_address),
         .table_word     (twiddle3_word),
         .in_re          (stage3_re),
@@ -316,15 +329,16 @@ module fft_unit #(
     logic                stage4_overflow;
 
     fft_butterfly #(
-        .WIDTH  (W),
-        .DEPTH  (32),
-        .ROTATE (1'b1)
+        .WIDTH          (W),
+        .DEPTH          (32),
+        .ROTATE         (1'b1),
+        .RESET_POSITION (9'(-OFFSET_STAGE4))
     ) u_stage4 (
         .clk      (clk),
+        .rst_n    (rst_n),
         .scan_en  (scan_en),
         .advance  (win_valid),
         .scale    (scale[3]),
-        .position (position - 9'(OFFSET_STAGE4 - 1)),
         .in_re    (twiddle3_re),
         .in_im    (twiddle3_im),
         .out_re   (stage4_re),
@@ -338,15 +352,16 @@ module fft_unit #(
     logic                stage5_overflow;
 
     fft_butterfly #(
-        .WIDTH  (W),
-        .DEPTH  (16),
-        .ROTATE (1'b0)
+        .WIDTH          (W),
+        .DEPTH          (16),
+        .ROTATE         (1'b0),
+        .RESET_POSITION (9'(-OFFSET_STAGE5))
     ) u_stage5 (
         .clk      (clk),
+        .rst_n    (rst_n),
         .scan_en  (scan_en),
         .advance  (win_valid),
         .scale    (scale[4]),
-        .position (position - 9'(OFFSET_STAGE5 - 1)),
         .in_re    (stage4_re),
         .in_im    (stage4_im),
         .out_re   (stage5_re),
@@ -360,13 +375,14 @@ module fft_unit #(
     logic                rotate5_overflow;
 
     fft_rotate_w8 #(
-        .WIDTH (W),
-        .BIT   (3)
+        .WIDTH          (W),
+        .BIT            (3),
+        .RESET_POSITION (9'(-OFFSET_ROTATE5))
     ) u_rotate5 (
         .clk      (clk),
+        .rst_n    (rst_n),
         .scan_en  (scan_en),
         .advance  (win_valid),
-        .position (position - 9'(OFFSET_ROTATE5 - 1)),
         .in_re    (stage5_re),
         .in_im    (stage5_im),
         .out_re   (rotate5_re),
@@ -380,15 +396,16 @@ module fft_unit #(
     logic                stage6_overflow;
 
     fft_butterfly #(
-        .WIDTH  (W),
-        .DEPTH  (8),
-        .ROTATE (1'b0)
+        .WIDTH          (W),
+        .DEPTH          (8),
+        .ROTATE         (1'b0),
+        .RESET_POSITION (9'(-OFFSET_STAGE6))
     ) u_stage6 (
         .clk      (clk),
+        .rst_n    (rst_n),
         .scan_en  (scan_en),
         .advance  (win_valid),
         .scale    (scale[5]),
-        .position (position - 9'(OFFSET_STAGE6 - 1)),
         .in_re    (rotate5_re),
         .in_im    (rotate5_im),
         .out_re   (stage6_re),
@@ -402,13 +419,14 @@ module fft_unit #(
     logic                twiddle6_overflow;
 
     fft_twiddle_multiplier #(
-        .WIDTH (W),
-        .STAGE (6)
+        .WIDTH          (W),
+        .STAGE          (6),
+        .RESET_POSITION (9'(-OFFSET_TWIDDLE6))
     ) u_twiddle6 (
         .clk            (clk),
+        .rst_n          (rst_n),
         .scan_en        (scan_en),
         .advance        (win_valid),
-        .table_position (position - 9'(OFFSET_TWIDDLE6 - 5)),
         .table_address  (twiddle6_address),
         .table_word     (twiddle6_word),
         .in_re          (stage6_re),
@@ -424,15 +442,16 @@ module fft_unit #(
     logic                stage7_overflow;
 
     fft_butterfly #(
-        .WIDTH  (W),
-        .DEPTH  (4),
-        .ROTATE (1'b1)
+        .WIDTH          (W),
+        .DEPTH          (4),
+        .ROTATE         (1'b1),
+        .RESET_POSITION (9'(-OFFSET_STAGE7))
     ) u_stage7 (
         .clk      (clk),
+        .rst_n    (rst_n),
         .scan_en  (scan_en),
         .advance  (win_valid),
         .scale    (scale[6]),
-        .position (position - 9'(OFFSET_STAGE7 - 1)),
         .in_re    (twiddle6_re),
         .in_im    (twiddle6_im),
         .out_re   (stage7_re),
@@ -446,15 +465,16 @@ module fft_unit #(
     logic                stage8_overflow;
 
     fft_butterfly #(
-        .WIDTH  (W),
-        .DEPTH  (2),
-        .ROTATE (1'b0)
+        .WIDTH          (W),
+        .DEPTH          (2),
+        .ROTATE         (1'b0),
+        .RESET_POSITION (9'(-OFFSET_STAGE8))
     ) u_stage8 (
         .clk      (clk),
+        .rst_n    (rst_n),
         .scan_en  (scan_en),
         .advance  (win_valid),
         .scale    (scale[7]),
-        .position (position - 9'(OFFSET_STAGE8 - 1)),
         .in_re    (stage7_re),
         .in_im    (stage7_im),
         .out_re   (stage8_re),
@@ -468,13 +488,14 @@ module fft_unit #(
     logic                rotate8_overflow;
 
     fft_rotate_w8 #(
-        .WIDTH (W),
-        .BIT   (0)
+        .WIDTH          (W),
+        .BIT            (0),
+        .RESET_POSITION (9'(-OFFSET_ROTATE8))
     ) u_rotate8 (
         .clk      (clk),
+        .rst_n    (rst_n),
         .scan_en  (scan_en),
         .advance  (win_valid),
-        .position (position - 9'(OFFSET_ROTATE8 - 1)),
         .in_re    (stage8_re),
         .in_im    (stage8_im),
         .out_re   (rotate8_re),
@@ -486,15 +507,16 @@ module fft_unit #(
     logic stage9_overflow;
 
     fft_butterfly #(
-        .WIDTH  (W),
-        .DEPTH  (1),
-        .ROTATE (1'b0)
+        .WIDTH          (W),
+        .DEPTH          (1),
+        .ROTATE         (1'b0),
+        .RESET_POSITION (9'(-OFFSET_STAGE9))
     ) u_stage9 (
         .clk      (clk),
+        .rst_n    (rst_n),
         .scan_en  (scan_en),
         .advance  (win_valid),
         .scale    (scale[8]),
-        .position (position - 9'(OFFSET_STAGE9 - 1)),
         .in_re    (rotate8_re),
         .in_im    (rotate8_im),
         .out_re   (fft_re),

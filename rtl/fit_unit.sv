@@ -33,56 +33,106 @@ module fit_unit (
     output logic        fit_busy
 );
 
+    // PORT REGISTER
+    logic        port_valid;
+    logic [11:0] port_weight;
+    logic [24:0] port_phase;
+    logic [7:0]  port_k;
+    logic        port_first;
+    logic        port_last;
+
+    fit_register #(.WIDTH(47)) u_port (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (line_valid),
+        .d       ({line_weight, line_phase, line_k, line_first, line_last}),
+        .q       ({port_weight, port_phase, port_k, port_first, port_last})
+    );
+
     // LINE PRODUCTS
-    // Stage 1 forms w k and the two halves of w phi, and stage 2 joins w phi. Stage 3 forms
-    // w k k and w k phi from the low nibble of k and in the next cycle from the high nibble,
-    // which is safe because lines arrive at most every other cycle, and both parts are added
-    // into their sums.
-    logic        stage1_valid;
-    logic        stage2_valid;
-    logic        stage3_valid;
-    logic        stage3_second;
-    logic [19:0] stage1_wk;
-    logic [30:0] stage1_wp_low;
-    logic [30:0] stage1_wp_high;
+    // Stage 1 reduces the partial products of w k and w phi to carry-save pairs, and stage 2
+    // adds each pair. Stage 3 forms w k k and w k phi from the low nibble of k and in the
+    // next cycle from the high nibble, which is safe because lines arrive at most every other
+    // cycle, and both parts are added into their sums.
+    logic              stage1_valid;
+    logic              stage2_valid;
+    logic              stage3_valid;
+    logic              stage3_second;
+    logic [7:0][19:0]  wk_rows;
+    logic [11:0][36:0] wp_rows;
+    logic [19:0]       wk_sum;
+    logic [19:0]       wk_carry;
+    logic [36:0]       wp_sum;
+    logic [36:0]       wp_carry;
+
+    always_comb begin
+        for (int i = 0; i < 8; i++) begin
+            wk_rows[i] = port_k[i] ? 20'(port_weight) << i : 20'd0;
+        end
+        for (int i = 0; i < 12; i++) begin
+            wp_rows[i] = port_weight[i] ? 37'($signed(port_phase)) << i : 37'd0;
+        end
+    end
+
+    fit_carry_save #(.ROWS(8), .BITS(20)) u_wk_tree (
+        .rows  (wk_rows),
+        .sum   (wk_sum),
+        .carry (wk_carry)
+    );
+
+    fit_carry_save #(.ROWS(12), .BITS(37)) u_wp_tree (
+        .rows  (wp_rows),
+        .sum   (wp_sum),
+        .carry (wp_carry)
+    );
+
+    logic [19:0] stage1_wk_sum;
+    logic [19:0] stage1_wk_carry;
+    logic [36:0] stage1_wp_sum;
+    logic [36:0] stage1_wp_carry;
     logic [7:0]  stage1_k;
     logic        stage1_first;
     logic        stage1_last;
 
-    fit_register #(.WIDTH(92)) u_stage1 (
+    fit_register #(.WIDTH(124)) u_stage1 (
         .clk     (clk),
         .scan_en (scan_en),
-        .enable  (line_valid),
-        .d       ({20'(line_weight * line_k),
-                   31'($signed({1'b0, line_weight[5:0]}) * $signed(line_phase)),
-                   31'($signed({1'b0, line_weight[11:6]}) * $signed(line_phase)),
-                   line_k, line_first, line_last}),
-        .q       ({stage1_wk, stage1_wp_low, stage1_wp_high, stage1_k, stage1_first, stage1_last})
+        .enable  (port_valid),
+        .d       ({wk_sum, wk_carry, wp_sum, wp_carry, port_k, port_first, port_last}),
+        .q       ({stage1_wk_sum, stage1_wk_carry, stage1_wp_sum, stage1_wp_carry,
+                   stage1_k, stage1_first, stage1_last})
     );
 
     logic [19:0] stage2_wk;
     logic [36:0] stage2_wp;
-    logic [7:0]  stage2_k;
+    logic [3:0]  stage2_k_high;
+    logic [3:0]  stage2_nibble;
     logic        stage2_first;
     logic        stage2_last;
 
-    fit_register #(.WIDTH(67)) u_stage2 (
+    fit_register #(.WIDTH(63)) u_stage2 (
         .clk     (clk),
         .scan_en (scan_en),
         .enable  (stage1_valid),
-        .d       ({stage1_wk, 37'($signed(stage1_wp_low)) + {stage1_wp_high, 6'd0},
-                   stage1_k, stage1_first, stage1_last}),
-        .q       ({stage2_wk, stage2_wp, stage2_k, stage2_first, stage2_last})
+        .d       ({stage1_wk_sum + stage1_wk_carry, stage1_wp_sum + stage1_wp_carry,
+                   stage1_k[7:4], stage1_first, stage1_last}),
+        .q       ({stage2_wk, stage2_wp, stage2_k_high, stage2_first, stage2_last})
     );
 
-    logic [3:0]  stage2_nibble;
+    // The nibble has its own register so that no select sits in front of the multipliers.
+    fit_register #(.WIDTH(4)) u_nibble (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (stage1_valid || stage2_valid),
+        .d       (stage1_valid ? stage1_k[3:0] : stage2_k_high),
+        .q       (stage2_nibble)
+    );
+
     logic [23:0] stage3_wkk;
     logic [40:0] stage3_wkp;
     logic        stage3_high;
     logic        stage3_first;
     logic        stage3_last;
-
-    assign stage2_nibble = stage3_second ? stage2_k[7:4] : stage2_k[3:0];
 
     fit_register #(.WIDTH(68)) u_stage3 (
         .clk     (clk),
@@ -96,12 +146,14 @@ module fit_unit (
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
+            port_valid <= 1'b0;
             stage1_valid <= 1'b0;
             stage2_valid <= 1'b0;
             stage3_valid <= 1'b0;
             stage3_second <= 1'b0;
         end else begin
-            stage1_valid <= line_valid;
+            port_valid <= line_valid;
+            stage1_valid <= port_valid;
             stage2_valid <= stage1_valid;
             stage3_valid <= stage2_valid || stage3_second;
             stage3_second <= stage2_valid;
@@ -109,9 +161,10 @@ module fit_unit (
     end
 
     // FRAME SUMS
-    // Each sum restarts with line 0 and is copied to its held register with line 255,
-    // since line 0 of the next frame follows two cycles later. The solve starts with the
-    // low part of line 255, and the held w k k and w k phi are first read three steps later.
+    // Each sum restarts with line 0 and is copied to its held register in the cycle after
+    // line 255 is added, before line 0 of the next frame can overwrite it. The solve starts
+    // with the high part of line 255, and the held w k k and w k phi are first read three
+    // steps later.
     logic [19:0] frame_w;
     logic [26:0] frame_wk;
     logic [34:0] frame_wkk;
@@ -123,7 +176,7 @@ module fit_unit (
     logic [44:0] next_wp;
     logic [52:0] next_wkp;
 
-    assign next_w = (line_first ? 20'd0 : frame_w) + 20'(line_weight);
+    assign next_w = (port_first ? 20'd0 : frame_w) + 20'(port_weight);
     assign next_wk = (stage2_first ? 27'd0 : frame_wk) + 27'(stage2_wk);
     assign next_wp = (stage2_first ? 45'd0 : frame_wp) + 45'($signed(stage2_wp));
     assign next_wkk = (stage3_first && !stage3_high ? 35'd0 : frame_wkk)
@@ -132,7 +185,7 @@ module fit_unit (
                     + (stage3_high ? 53'($signed({stage3_wkp, 4'd0})) : 53'($signed(stage3_wkp)));
 
     fit_register #(.WIDTH(20)) u_frame_w (
-        .clk (clk), .scan_en (scan_en), .enable (line_valid), .d (next_w), .q (frame_w)
+        .clk (clk), .scan_en (scan_en), .enable (port_valid), .d (next_w), .q (frame_w)
     );
 
     fit_register #(.WIDTH(27 + 45)) u_frame_wk_wp (
@@ -169,72 +222,77 @@ module fit_unit (
     logic [34:0] held_wkk;
     logic [52:0] held_wp;
     logic [60:0] held_wkp;
+    logic        hold_w;
+    logic        hold_wk_wp;
+    logic        hold_wkk_wkp;
     logic        adder_valid;
     logic [3:0]  adder_tag;
     logic [96:0] adder_result;
     logic        write_held_wp;
     logic        write_held_wkp;
 
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            hold_w       <= 1'b0;
+            hold_wk_wp   <= 1'b0;
+            hold_wkk_wkp <= 1'b0;
+        end else begin
+            hold_w       <= port_valid && port_last;
+            hold_wk_wp   <= stage2_valid && stage2_last;
+            hold_wkk_wkp <= stage3_valid && stage3_high && stage3_last;
+        end
+    end
+
     fit_register #(.WIDTH(20)) u_held_w (
-        .clk (clk), .scan_en (scan_en), .enable (line_valid && line_last), .d (next_w), .q (held_w)
+        .clk (clk), .scan_en (scan_en), .enable (hold_w), .d (frame_w), .q (held_w)
     );
 
     fit_register #(.WIDTH(27)) u_held_wk (
-        .clk     (clk),
-        .scan_en (scan_en),
-        .enable  (stage2_valid && stage2_last),
-        .d       (next_wk),
-        .q       (held_wk)
+        .clk (clk), .scan_en (scan_en), .enable (hold_wk_wp), .d (frame_wk), .q (held_wk)
     );
 
     fit_register #(.WIDTH(35)) u_held_wkk (
-        .clk     (clk),
-        .scan_en (scan_en),
-        .enable  (stage3_valid && stage3_high && stage3_last),
-        .d       (next_wkk),
-        .q       (held_wkk)
+        .clk (clk), .scan_en (scan_en), .enable (hold_wkk_wkp), .d (frame_wkk), .q (held_wkk)
     );
 
     fit_register #(.WIDTH(53)) u_held_wp (
         .clk     (clk),
         .scan_en (scan_en),
-        .enable  ((stage2_valid && stage2_last) || write_held_wp),
-        .d       (write_held_wp ? adder_result[52:0] : 53'($signed(next_wp))),
+        .enable  (hold_wk_wp || write_held_wp),
+        .d       (write_held_wp ? adder_result[52:0] : 53'($signed(frame_wp))),
         .q       (held_wp)
     );
 
     fit_register #(.WIDTH(61)) u_held_wkp (
         .clk     (clk),
         .scan_en (scan_en),
-        .enable  ((stage3_valid && stage3_high && stage3_last) || write_held_wkp),
-        .d       (write_held_wkp ? adder_result[60:0] : 61'($signed(next_wkp))),
+        .enable  (hold_wkk_wkp || write_held_wkp),
+        .d       (write_held_wkp ? adder_result[60:0] : 61'($signed(frame_wkp))),
         .q       (held_wkp)
     );
 
     // SOLVE SCHEDULE
-    // The solve runs on a fixed schedule from the cycle after line 255 has been summed.
-    // Each multiply-accumulate is loaded at its step and converted by the adder as soon as
-    // its last nibble is in. One divider runs the two divisions in turn, so the spacing
-    // numerator is formed late enough to reach it as the offset division finishes, and the
-    // wrap of the phase sums follows the fit.
+    // The solve runs on a fixed schedule that starts in the cycle after the low part of
+    // line 255. Each multiply-accumulate is loaded at its step and converted by the adder as
+    // soon as its last nibble is in. The two numerators go to their own dividers one after
+    // the other, and the wrap of the phase sums follows the fit. Every decode of the step is
+    // made from the step ahead and registered, so that no compare of the step drives a wide
+    // select.
     localparam int CHUNKS_CORRECT = 2;
     localparam int CHUNKS_DET = 9;
     localparam int CHUNKS_NUM_OFFSET = 11;
     localparam int CHUNKS_NUM_SPACING = 9;
     localparam int CHUNKS_SPREAD = 7;
     localparam int CHUNKS_WRAP = 3;
+    localparam int DIVIDE_CYCLES = 35;
 
     localparam int STEP_CORRECT_WP = 0;
     localparam int STEP_CORRECT_WKP = 3;
     localparam int STEP_DET = 6;
     localparam int STEP_NUM_OFFSET = 16;
-    localparam int STEP_SPREAD = 38;
-    localparam int STEP_DIVIDE_OFFSET = STEP_NUM_OFFSET + CHUNKS_NUM_OFFSET + 3;
-    localparam int STEP_FINISH_OFFSET = STEP_DIVIDE_OFFSET + 33;
-    localparam int STEP_NUM_SPACING = STEP_FINISH_OFFSET - CHUNKS_NUM_SPACING - 2;
-    localparam int STEP_DIVIDE_SPACING = STEP_FINISH_OFFSET + 1;
-    localparam int STEP_FINISH_SPACING = STEP_DIVIDE_SPACING + 33;
-    localparam int STEP_DECIDE = STEP_FINISH_SPACING + 1;
+    localparam int STEP_NUM_SPACING = STEP_NUM_OFFSET + CHUNKS_NUM_OFFSET + 1;
+    localparam int STEP_SPREAD = STEP_NUM_SPACING + CHUNKS_NUM_SPACING + 1;
+    localparam int STEP_DECIDE = STEP_NUM_SPACING + CHUNKS_NUM_SPACING + 2 + DIVIDE_CYCLES;
     localparam int STEP_WRAP_WP = STEP_DECIDE;
     localparam int STEP_WRAP_WKP = STEP_WRAP_WP + CHUNKS_WRAP + 1;
     localparam int STEP_DONE = STEP_WRAP_WKP + CHUNKS_WRAP + 3;
@@ -242,8 +300,12 @@ module fit_unit (
     logic       solving;
     logic [6:0] step;
     logic       frame_done;
+    logic       ahead_valid;
+    logic [6:0] ahead;
 
     assign frame_done = stage3_valid && !stage3_high && stage3_last;
+    assign ahead_valid = frame_done || (solving && step != 7'(STEP_DONE));
+    assign ahead = frame_done ? 7'd0 : step + 7'd1;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -377,8 +439,48 @@ module fit_unit (
     assign wrap_offset = {quotient_offset[31], quotient_offset[31:24]} + 9'(quotient_offset[23]);
     assign wrap_spacing = {quotient_spacing[31], quotient_spacing[31:24]} + 9'(quotient_spacing[23]);
 
+    // Operation decode
+    localparam logic [2:0] DO_CORRECT_WP = 3'd0;
+    localparam logic [2:0] DO_CORRECT_WKP = 3'd1;
+    localparam logic [2:0] DO_DET = 3'd2;
+    localparam logic [2:0] DO_NUM_OFFSET = 3'd3;
+    localparam logic [2:0] DO_NUM_SPACING = 3'd4;
+    localparam logic [2:0] DO_SPREAD = 3'd5;
+    localparam logic [2:0] DO_WRAP_WP = 3'd6;
+    localparam logic [2:0] DO_WRAP_WKP = 3'd7;
+
+    logic       next_mac_load;
+    logic [2:0] next_mac_operation;
+    logic [2:0] mac_operation;
+
     always_comb begin
-        mac_load = solving;
+        next_mac_load = ahead_valid;
+        next_mac_operation = DO_CORRECT_WP;
+        case (ahead)
+            7'(STEP_CORRECT_WP):  next_mac_operation = DO_CORRECT_WP;
+            7'(STEP_CORRECT_WKP): next_mac_operation = DO_CORRECT_WKP;
+            7'(STEP_DET):         next_mac_operation = DO_DET;
+            7'(STEP_NUM_OFFSET):  next_mac_operation = DO_NUM_OFFSET;
+            7'(STEP_NUM_SPACING): next_mac_operation = DO_NUM_SPACING;
+            7'(STEP_SPREAD):      next_mac_operation = DO_SPREAD;
+            7'(STEP_WRAP_WP):     next_mac_operation = DO_WRAP_WP;
+            7'(STEP_WRAP_WKP):    next_mac_operation = DO_WRAP_WKP;
+            default:              next_mac_load = 1'b0;
+        endcase
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            mac_load      <= 1'b0;
+            mac_operation <= DO_CORRECT_WP;
+        end else begin
+            mac_load      <= next_mac_load;
+            mac_operation <= next_mac_operation;
+        end
+    end
+
+    // Operand select
+    always_comb begin
         mac_chunks = 4'(CHUNKS_CORRECT);
         mac_negate_first = 1'b1;
         mac_negate_second = 1'b1;
@@ -386,20 +488,20 @@ module fit_unit (
         mac_first_b = '0;
         mac_second_a = '0;
         mac_second_b = '0;
-        case (step)
-            7'(STEP_CORRECT_WP): begin
+        case (mac_operation)
+            DO_CORRECT_WP: begin
                 mac_first_a = {25'd0, held_w, 16'd0};
                 mac_second_a = {18'd0, held_wk, 16'd0};
                 mac_first_b = {delta_offset, 36'd0};
                 mac_second_b = {delta_spacing, 36'd0};
             end
-            7'(STEP_CORRECT_WKP): begin
+            DO_CORRECT_WKP: begin
                 mac_first_a = {18'd0, held_wk, 16'd0};
                 mac_second_a = {10'd0, held_wkk, 16'd0};
                 mac_first_b = {delta_offset, 36'd0};
                 mac_second_b = {delta_spacing, 36'd0};
             end
-            7'(STEP_DET): begin
+            DO_DET: begin
                 mac_chunks = 4'(CHUNKS_DET);
                 mac_negate_first = 1'b0;
                 mac_first_a = {18'd0, sum_wkk};
@@ -407,7 +509,7 @@ module fit_unit (
                 mac_second_a = {26'd0, sum_wk};
                 mac_second_b = {1'b0, sum_wk, 8'd0};
             end
-            7'(STEP_NUM_OFFSET): begin
+            DO_NUM_OFFSET: begin
                 mac_chunks = 4'(CHUNKS_NUM_OFFSET);
                 mac_negate_first = 1'b0;
                 mac_first_a = 61'($signed(sum_wp));
@@ -415,7 +517,7 @@ module fit_unit (
                 mac_second_a = sum_wkp;
                 mac_second_b = {9'd0, sum_wk};
             end
-            7'(STEP_NUM_SPACING): begin
+            DO_NUM_SPACING: begin
                 mac_chunks = 4'(CHUNKS_NUM_SPACING);
                 mac_negate_first = 1'b0;
                 mac_first_a = sum_wkp;
@@ -423,27 +525,24 @@ module fit_unit (
                 mac_second_a = 61'($signed(sum_wp));
                 mac_second_b = {1'b0, sum_wk, 8'd0};
             end
-            7'(STEP_SPREAD): begin
+            DO_SPREAD: begin
                 mac_chunks = 4'(CHUNKS_SPREAD);
                 mac_first_a = {34'd0, sum_w};
                 mac_first_b = {1'b0, sum_w, 16'd0};
             end
-            7'(STEP_WRAP_WP): begin
+            DO_WRAP_WP: begin
                 mac_chunks = 4'(CHUNKS_WRAP);
                 mac_first_a = {18'd0, sum_w, 16'd0};
                 mac_second_a = {10'd0, sum_wk, 16'd0};
                 mac_first_b = {{3{wrap_offset[8]}}, wrap_offset, 32'd0};
                 mac_second_b = {{3{wrap_spacing[8]}}, wrap_spacing, 32'd0};
             end
-            7'(STEP_WRAP_WKP): begin
+            default: begin
                 mac_chunks = 4'(CHUNKS_WRAP);
                 mac_first_a = {10'd0, sum_wk, 16'd0};
                 mac_second_a = {2'd0, sum_wkk, 16'd0};
                 mac_first_b = {{3{wrap_offset[8]}}, wrap_offset, 32'd0};
                 mac_second_b = {{3{wrap_spacing[8]}}, wrap_spacing, 32'd0};
-            end
-            default: begin
-                mac_load = 1'b0;
             end
         endcase
     end
@@ -480,71 +579,89 @@ module fit_unit (
     logic       issue_merge;
     logic [2:0] issue_pick;
     logic [3:0] issue_tag;
+    logic       next_issue;
+    logic       next_merge;
+    logic [2:0] next_pick;
+    logic [3:0] next_tag;
 
     always_comb begin
-        issue = solving;
-        issue_merge = 1'b0;
-        issue_pick = PICK_NONE;
-        issue_tag = TO_W;
-        case (step)
+        next_issue = ahead_valid;
+        next_merge = 1'b0;
+        next_pick = PICK_NONE;
+        next_tag = TO_W;
+        case (ahead)
             7'(STEP_CORRECT_WP + CHUNKS_CORRECT): begin
-                issue_pick = PICK_WP;
-                issue_tag = TO_HELD_WP;
+                next_pick = PICK_WP;
+                next_tag = TO_HELD_WP;
             end
             7'(STEP_CORRECT_WKP + CHUNKS_CORRECT): begin
-                issue_pick = PICK_WKP;
-                issue_tag = TO_HELD_WKP;
+                next_pick = PICK_WKP;
+                next_tag = TO_HELD_WKP;
             end
             7'(0): begin
-                issue_merge = 1'b1;
-                issue_pick = PICK_W;
-                issue_tag = TO_W;
+                next_merge = 1'b1;
+                next_pick = PICK_W;
+                next_tag = TO_W;
             end
             7'(1): begin
-                issue_merge = 1'b1;
-                issue_pick = PICK_WK;
-                issue_tag = TO_WK;
+                next_merge = 1'b1;
+                next_pick = PICK_WK;
+                next_tag = TO_WK;
             end
             7'(3): begin
-                issue_merge = 1'b1;
-                issue_pick = PICK_WKK;
-                issue_tag = TO_WKK;
+                next_merge = 1'b1;
+                next_pick = PICK_WKK;
+                next_tag = TO_WKK;
             end
             7'(6): begin
-                issue_merge = 1'b1;
-                issue_pick = PICK_WP;
-                issue_tag = TO_WP;
+                next_merge = 1'b1;
+                next_pick = PICK_WP;
+                next_tag = TO_WP;
             end
             7'(7): begin
-                issue_merge = 1'b1;
-                issue_pick = PICK_WKP;
-                issue_tag = TO_WKP;
+                next_merge = 1'b1;
+                next_pick = PICK_WKP;
+                next_tag = TO_WKP;
             end
             7'(STEP_DET + CHUNKS_DET): begin
-                issue_tag = TO_DET;
+                next_tag = TO_DET;
             end
             7'(STEP_NUM_OFFSET + CHUNKS_NUM_OFFSET): begin
-                issue_tag = TO_NUM_OFFSET;
+                next_tag = TO_NUM_OFFSET;
             end
             7'(STEP_NUM_SPACING + CHUNKS_NUM_SPACING): begin
-                issue_tag = TO_NUM_SPACING;
+                next_tag = TO_NUM_SPACING;
             end
             7'(STEP_SPREAD + CHUNKS_SPREAD): begin
-                issue_pick = PICK_DET;
-                issue_tag = TO_SPREAD;
+                next_pick = PICK_DET;
+                next_tag = TO_SPREAD;
             end
             7'(STEP_WRAP_WP + CHUNKS_WRAP): begin
-                issue_pick = PICK_WP;
-                issue_tag = TO_WRAP_WP;
+                next_pick = PICK_WP;
+                next_tag = TO_WRAP_WP;
             end
             7'(STEP_WRAP_WKP + CHUNKS_WRAP): begin
-                issue_pick = PICK_WKP;
-                issue_tag = TO_WRAP_WKP;
+                next_pick = PICK_WKP;
+                next_tag = TO_WRAP_WKP;
             end
             default: begin
-                issue = 1'b0;
+                next_issue = 1'b0;
             end
         endcase
+    end
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            issue       <= 1'b0;
+            issue_merge <= 1'b0;
+            issue_pick  <= PICK_NONE;
+            issue_tag   <= TO_W;
+        end else begin
+            issue       <= next_issue;
+            issue_merge <= next_merge;
+            issue_pick  <= next_pick;
+            issue_tag   <= next_tag;
+        end
     end
 
     // Sum pick
@@ -646,51 +763,53 @@ module fit_unit (
     end
 
     // DIVISION
-    logic        divide_start;
-    logic        divide_iterate;
-    logic        divide_finish;
-    logic        keep_offset;
-    logic [31:0] quotient;
-    logic        in_range;
-    logic        in_range_offset;
-    logic        in_range_spacing;
+    logic spacing_done;
+    logic in_range_offset;
+    logic in_range_spacing;
 
-    assign divide_start = solving && (step == 7'(STEP_DIVIDE_OFFSET) || step == 7'(STEP_DIVIDE_SPACING));
-    assign divide_iterate = solving && ((step > 7'(STEP_DIVIDE_OFFSET) && step < 7'(STEP_FINISH_OFFSET))
-                                     || (step > 7'(STEP_DIVIDE_SPACING) && step < 7'(STEP_FINISH_SPACING)));
-    assign divide_finish = solving && (step == 7'(STEP_FINISH_OFFSET) || step == 7'(STEP_FINISH_SPACING));
-    assign keep_offset = solving && step == 7'(STEP_DIVIDE_SPACING);
-
-    fit_divider u_divide (
+    fit_divider u_divide_offset (
         .clk       (clk),
+        .rst_n     (rst_n),
         .scan_en   (scan_en),
-        .load      (adder_valid && (adder_tag == TO_NUM_OFFSET || adder_tag == TO_NUM_SPACING)),
+        .load      (adder_valid && adder_tag == TO_NUM_OFFSET),
         .numerator (adder_result),
-        .start     (divide_start),
-        .iterate   (divide_iterate),
-        .finish    (divide_finish),
         .divisor   (det),
-        .quotient  (quotient),
-        .in_range  (in_range)
+        .done      (),
+        .quotient  (quotient_offset),
+        .in_range  (in_range_offset)
     );
 
-    fit_register #(.WIDTH(33)) u_offset_result (
-        .clk     (clk),
-        .scan_en (scan_en),
-        .enable  (keep_offset),
-        .d       ({quotient, in_range}),
-        .q       ({quotient_offset, in_range_offset})
+    fit_divider u_divide_spacing (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .load      (adder_valid && adder_tag == TO_NUM_SPACING),
+        .numerator (adder_result),
+        .divisor   (det),
+        .done      (spacing_done),
+        .quotient  (quotient_spacing),
+        .in_range  (in_range_spacing)
     );
-
-    assign quotient_spacing = quotient;
-    assign in_range_spacing = in_range;
 
     // DECISION
     logic decide;
     logic singular;
+    logic light;
 
-    assign decide = solving && step == 7'(STEP_DECIDE);
-    assign singular = sum_w < 27'(cfg_min_weight) || spread_negative || !in_range_offset || !in_range_spacing;
+    // The spacing quotient is the later of the two, and it decides the fit.
+    assign decide = spacing_done;
+
+    assert property (@(posedge clk) disable iff (!rst_n) decide == (solving && step == 7'(STEP_DECIDE)))
+        else $error("spacing quotient off the solve schedule");
+
+    // Sw is merged long before the decision, so its compare has a cycle of its own.
+    always_ff @(posedge clk) begin
+        if (solving) begin
+            light <= sum_w < 27'(cfg_min_weight);
+        end
+    end
+
+    assign singular = light || spread_negative || !in_range_offset || !in_range_spacing;
 
     always_ff @(posedge clk) begin
         if (decide) begin
@@ -749,6 +868,6 @@ module fit_unit (
         end
     end
 
-    assign fit_busy = frame_open || line_valid || stage1_valid || stage2_valid || stage3_valid || solving;
+    assign fit_busy = frame_open || line_valid || port_valid || stage1_valid || stage2_valid || stage3_valid || solving;
 
 endmodule

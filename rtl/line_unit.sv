@@ -31,7 +31,8 @@ module line_unit #(
 
     localparam int W = FFT_WIDTH;
     localparam int XW = FFT_WIDTH + 4;
-    localparam int STAGES = 8;
+    localparam int ITERATIONS = 15;
+    localparam int INDEX_STAGE = ITERATIONS - 3;
 
     // LINE SELECTION
     logic [8:0] position;
@@ -113,89 +114,76 @@ module line_unit #(
                                        : {{2{input_im[W-1]}}, input_im, 2'b00};
 
     // CORDIC ITERATIONS
-    // Stages 0 to 6 each hold a line for two cycles and run iterations 2j and 2j+1 on one
-    // adder pair, which is safe because lines arrive at most every other cycle. Stage 7
-    // runs iteration 14 alone. The iteration directions are kept instead of z.
-    logic [XW-1:0] next_x [STAGES];
-    logic [XW-1:0] next_y [STAGES];
-    logic          direction [STAGES];
-    logic          stage_valid [STAGES];
+    // Stage i runs iteration i on its own adder pair. The iteration directions are kept
+    // instead of z, and the line index is carried up to the stage that picks its product.
+    logic [XW-1:0] next_x [ITERATIONS];
+    logic [XW-1:0] next_y [ITERATIONS];
+    logic          direction [ITERATIONS];
+    logic          stage_valid [ITERATIONS];
 
-    for (genvar j = 0; j < STAGES; j++) begin : g_stage
-        localparam int RECORD = (j == STAGES - 1) ? 2 * j + 1 : 2 * j + 2;
-
-        logic [XW-1:0]     x;
-        logic [XW-1:0]     y;
-        logic [RECORD-1:0] record;
-        logic              first;
-        logic              valid;
-        logic              phase;
-        logic              load;
-        logic              step;
-        logic [XW-1:0]     shift_x;
-        logic [XW-1:0]     shift_y;
-        logic [XW:0]       sum_x;
-        logic [XW:0]       sum_y;
-        logic              stage_clk;
+    for (genvar i = 0; i < ITERATIONS; i++) begin : g_stage
+        logic [XW-1:0] x;
+        logic [XW-1:0] y;
+        logic [i:0]    record;
+        logic          valid;
+        logic          load;
+        logic [XW-1:0] shift_x;
+        logic [XW-1:0] shift_y;
+        logic [XW:0]   sum_x;
+        logic [XW:0]   sum_y;
+        logic          stage_clk;
 
         // Iteration
-        assign direction[j] = !y[XW-1];
-        assign shift_x = phase ? $signed(x) >>> (2 * j + 1) : $signed(x) >>> (2 * j);
-        assign shift_y = phase ? $signed(y) >>> (2 * j + 1) : $signed(y) >>> (2 * j);
+        assign direction[i] = !y[XW-1];
+        assign shift_x = $signed(x) >>> i;
+        assign shift_y = $signed(y) >>> i;
         // The subtract carry enters through an extra low bit, which keeps a two-operand adder.
-        assign sum_x = {x, 1'b1} + {shift_y ^ {XW{!direction[j]}}, !direction[j]};
-        assign sum_y = {y, 1'b1} + {shift_x ^ {XW{direction[j]}}, direction[j]};
-        assign next_x[j] = sum_x[XW:1];
-        assign next_y[j] = sum_y[XW:1];
+        assign sum_x = {x, 1'b1} + {shift_y ^ {XW{!direction[i]}}, !direction[i]};
+        assign sum_y = {y, 1'b1} + {shift_x ^ {XW{direction[i]}}, direction[i]};
+        assign next_x[i] = sum_x[XW:1];
+        assign next_y[i] = sum_y[XW:1];
 
         // Stage register
-        if (j == 0) begin : g_load
+        if (i == 0) begin : g_load
             assign load = input_valid;
         end else begin : g_load
-            assign load = stage_valid[j-1] && g_stage[j-1].phase;
+            assign load = stage_valid[i-1];
         end
 
-        assign stage_valid[j] = valid;
-        assign step = valid && !phase && (j != STAGES - 1);
+        assign stage_valid[i] = valid;
 
         clock_gate u_gate (
             .clk         (clk),
-            .enable      (load || step),
+            .enable      (load),
             .test_enable (scan_en),
             .gated_clk   (stage_clk)
         );
 
-        if (j == 0) begin : g_data
+        if (i == 0) begin : g_data
             always_ff @(posedge stage_clk) begin
-                if (load) begin
-                    x      <= rotate_x;
-                    y      <= rotate_y;
-                    first  <= input_first;
-                    record <= {rotate_half_turn, 1'b0};
-                end else begin
-                    x         <= next_x[j];
-                    y         <= next_y[j];
-                    record[0] <= direction[j];
-                end
-            end
-        end else if (j < STAGES - 1) begin : g_data
-            always_ff @(posedge stage_clk) begin
-                if (load) begin
-                    x      <= next_x[j-1];
-                    y      <= next_y[j-1];
-                    first  <= g_stage[j-1].first;
-                    record <= {g_stage[j-1].record, direction[j-1], 1'b0};
-                end else begin
-                    x         <= next_x[j];
-                    y         <= next_y[j];
-                    record[0] <= direction[j];
-                end
+                x      <= rotate_x;
+                y      <= rotate_y;
+                record <= rotate_half_turn;
             end
         end else begin : g_data
             always_ff @(posedge stage_clk) begin
-                x      <= next_x[j-1];
-                y      <= next_y[j-1];
-                record <= {g_stage[j-1].record, direction[j-1]};
+                x      <= next_x[i-1];
+                y      <= next_y[i-1];
+                record <= {g_stage[i-1].record, direction[i-1]};
+            end
+        end
+
+        if (i <= INDEX_STAGE) begin : g_first
+            logic first;
+
+            if (i == 0) begin : g_source
+                always_ff @(posedge stage_clk) begin
+                    first <= input_first;
+                end
+            end else begin : g_source
+                always_ff @(posedge stage_clk) begin
+                    first <= g_stage[i-1].g_first.first;
+                end
             end
         end
 
@@ -203,14 +191,8 @@ module line_unit #(
         always_ff @(posedge clk) begin
             if (!rst_n) begin
                 valid <= 1'b0;
-                phase <= 1'b0;
-            end else if (load) begin
-                valid <= 1'b1;
-                phase <= 1'b0;
-            end else if (step) begin
-                phase <= 1'b1;
             end else begin
-                valid <= 1'b0;
+                valid <= load;
             end
         end
     end
@@ -223,42 +205,43 @@ module line_unit #(
 
     clock_gate u_result_gate (
         .clk         (clk),
-        .enable      (stage_valid[STAGES-1]),
+        .enable      (stage_valid[ITERATIONS-1]),
         .test_enable (scan_en),
         .gated_clk   (result_clk)
     );
 
     // The weight is mag >> (W - 10) with mag = x >>> 2, and x is never negative here.
     always_ff @(posedge result_clk) begin
-        result_magnitude <= next_x[STAGES-1][XW-1:W-8];
-        result_record    <= {g_stage[STAGES-1].record, direction[STAGES-1]};
+        result_magnitude <= next_x[ITERATIONS-1][XW-1:W-8];
+        result_record    <= {g_stage[ITERATIONS-1].record, direction[ITERATIONS-1]};
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             result_valid <= 1'b0;
         end else begin
-            result_valid <= stage_valid[STAGES-1];
+            result_valid <= stage_valid[ITERATIONS-1];
         end
     end
 
     // PREDICTION LATCH
-    // Line 0 of a frame reaches the prediction product two cycles before its phase is done,
-    // and the prediction is latched there. Its product needs only the offset since k = 0.
+    // Line 0 of a frame latches the prediction in stage 12, three cycles before its phase is
+    // done. The index and offset of each product are picked there too, so that the product
+    // in the next cycle starts from registers. Line 0 needs only the offset since k = 0.
+    logic        index_go;
     logic        product_go;
-    logic        product_frame_start;
     logic        latch_clk;
     logic [23:0] latched_offset;
     logic [23:0] latched_spacing;
     logic [7:0]  latched_turns_offset;
     logic [7:0]  latched_turns_spacing;
 
-    assign product_go = stage_valid[STAGES-2] && g_stage[STAGES-2].phase;
-    assign product_frame_start = product_go && g_stage[STAGES-2].first;
+    assign index_go = stage_valid[INDEX_STAGE];
+    assign product_go = stage_valid[INDEX_STAGE+1];
 
     clock_gate u_latch_gate (
         .clk         (clk),
-        .enable      (product_frame_start),
+        .enable      (index_go && g_stage[INDEX_STAGE].g_first.first),
         .test_enable (scan_en),
         .gated_clk   (latch_clk)
     );
@@ -272,30 +255,45 @@ module line_unit #(
 
     // PREDICTED PHASE
     logic [7:0]  next_index;
-    logic [7:0]  product_index;
+    logic [7:0]  index;
+    logic [7:0]  index_reversed;
+    logic        index_clk;
     logic [7:0]  product_k;
     logic [23:0] product_offset;
+    logic        product_first;
     logic [32:0] product_low;
     logic [28:0] product_high;
 
-    assign product_index = g_stage[STAGES-2].first ? 8'd0 : next_index;
+    assign index = g_stage[INDEX_STAGE].g_first.first ? 8'd0 : next_index;
 
     always_comb begin
         for (int i = 0; i < 8; i++) begin
-            product_k[i] = product_index[7 - i];
+            index_reversed[i] = index[7 - i];
         end
     end
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             next_index <= '0;
-        end else if (product_go) begin
-            next_index <= product_index + 8'd1;
+        end else if (index_go) begin
+            next_index <= index + 8'd1;
         end
     end
 
+    clock_gate u_index_gate (
+        .clk         (clk),
+        .enable      (index_go),
+        .test_enable (scan_en),
+        .gated_clk   (index_clk)
+    );
+
+    always_ff @(posedge index_clk) begin
+        product_k      <= index_reversed;
+        product_offset <= g_stage[INDEX_STAGE].g_first.first ? pred_offset : latched_offset;
+        product_first  <= g_stage[INDEX_STAGE].g_first.first;
+    end
+
     // The rounding constant of rnd(p24, 8) rides along with the offset.
-    assign product_offset = g_stage[STAGES-2].first ? pred_offset : latched_offset;
     assign product_low = 33'($signed(latched_spacing) * $signed({1'b0, product_k[3:0]}))
                        + 33'($signed(product_offset)) + 33'd128;
     assign product_high = 29'($signed(latched_spacing) * $signed({1'b0, product_k[7:4]}));
@@ -319,7 +317,7 @@ module line_unit #(
         split_low   <= product_low;
         split_high  <= product_high;
         split_k     <= product_k;
-        split_first <= g_stage[STAGES-2].first;
+        split_first <= product_first;
     end
 
     always_ff @(posedge clk) begin
@@ -447,8 +445,8 @@ module line_unit #(
     // BUSY
     always_comb begin
         line_busy = input_valid || result_valid || product_valid || unwrap_valid || line_valid;
-        for (int j = 0; j < STAGES; j++) begin
-            line_busy = line_busy || stage_valid[j];
+        for (int i = 0; i < ITERATIONS; i++) begin
+            line_busy = line_busy || stage_valid[i];
         end
     end
 

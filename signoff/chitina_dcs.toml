@@ -8,6 +8,10 @@ synth = "build/flow/results/sky130hd/chitina_dcs/base/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/chitina_dcs/base/6_final.odb"
 gds = "build/flow/results/sky130hd/chitina_dcs/base/6_final.gds"
 
+[timing]
+max_slew_ns = 0.5                # set_max_transition in both SDCs
+max_delay_ns = 6.0               # reset ports into their synchronizers
+
 # MODES
 [[mode]]
 name = "func"
@@ -17,12 +21,62 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# PORTS
+# Shift mode has no budgets in the specification, so every port gets a fifth of scan_clk's period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
 # MACROS
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[timing.macro_pin]]
+name = [
+    "u_window/u_table/u_macro/addr0",
+    "u_window/u_table/u_macro/addr1",
+    "u_window/u_table/u_macro/wmask0",
+    "u_fft/u_delay256/u_macro/addr0",
+    "u_fft/u_delay256/u_macro/addr1",
+    "u_fft/u_delay256/u_macro/wmask0",
+    "u_fft/u_delay128/u_macro/addr0",
+    "u_fft/u_delay128/u_macro/addr1",
+    "u_fft/u_delay128/u_macro/wmask0",
+    "u_fft/u_twiddle/u_macro/addr0",
+    "u_fft/u_twiddle/u_macro/addr1",
+    "u_fft/u_twiddle/u_macro/wmask0",
+    "u_rotacc/u_accum_i/u_macro/addr0",
+    "u_rotacc/u_accum_i/u_macro/addr1",
+    "u_rotacc/u_accum_i/u_macro/wmask0",
+    "u_rotacc/u_accum_q/u_macro/addr0",
+    "u_rotacc/u_accum_q/u_macro/addr1",
+    "u_rotacc/u_accum_q/u_macro/wmask0",
+    "u_rotacc/u_bins/u_macro/addr0",
+    "u_rotacc/u_bins/u_macro/addr1",
+    "u_rotacc/u_bins/u_macro/wmask0"
+]
+reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, below what any standard cell drives, so the SDC's 0.5 ns limit holds them"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops in the floorplan step, and chains are stitched after global placement"
 
 # CROSSINGS
 [[crossing]]
