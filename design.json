@@ -18,6 +18,7 @@
     "rtl/fit_divider.sv",
     "rtl/fit_mac.sv",
     "rtl/fit_register.sv",
+    "rtl/fit_sum_register.sv",
     "rtl/fit_unit.sv",
     "rtl/host_axi.sv",
     "rtl/host_core.sv",

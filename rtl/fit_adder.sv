@@ -1,4 +1,4 @@
-// Three-operand 97-bit adder in two stages, with the carry split at bit 49.
+// Three-operand 97-bit adder with its carry-save pair registered ahead of the final add.
 module fit_adder (
     input  logic        clk,
     input  logic        rst_n,
@@ -14,25 +14,21 @@ module fit_adder (
     output logic [96:0] result
 );
 
-    // CARRY-SAVE AND LOW HALF
+    // CARRY-SAVE
     logic [96:0] save_sum;
     logic [96:0] save_carry;
-    logic [49:0] low_sum;
-    logic [48:0] low;
-    logic        low_carry;
-    logic [47:0] high_sum;
-    logic [47:0] high_carry;
+    logic [96:0] held_sum;
+    logic [96:0] held_carry;
 
     assign save_sum = x ^ y ^ z;
     assign save_carry = {(x[95:0] & y[95:0]) | (x[95:0] & z[95:0]) | (y[95:0] & z[95:0]), carry_in};
-    assign low_sum = save_sum[48:0] + save_carry[48:0];
 
-    fit_register #(.WIDTH(4 + 50 + 96)) u_low (
+    fit_register #(.WIDTH(4 + 97 + 97)) u_save (
         .clk     (clk),
         .scan_en (scan_en),
         .enable  (issue),
-        .d       ({issue_tag, low_sum, save_sum[96:49], save_carry[96:49]}),
-        .q       ({result_tag, low_carry, low, high_sum, high_carry})
+        .d       ({issue_tag, save_sum, save_carry}),
+        .q       ({result_tag, held_sum, held_carry})
     );
 
     always_ff @(posedge clk) begin
@@ -43,10 +39,7 @@ module fit_adder (
         end
     end
 
-    // HIGH HALF
-    logic [48:0] high;
-
-    assign high = {high_sum, 1'b1} + {high_carry, low_carry};
-    assign result = {high[48:1], low};
+    // CARRY PROPAGATE
+    assign result = held_sum + held_carry;
 
 endmodule

@@ -110,13 +110,30 @@ module fit_unit (
     logic        stage2_first;
     logic        stage2_last;
 
-    fit_register #(.WIDTH(63)) u_stage2 (
+    fit_sum_register #(.WIDTH(20)) u_stage2_wk (
         .clk     (clk),
         .scan_en (scan_en),
         .enable  (stage1_valid),
-        .d       ({stage1_wk_sum + stage1_wk_carry, stage1_wp_sum + stage1_wp_carry,
-                   stage1_k[7:4], stage1_first, stage1_last}),
-        .q       ({stage2_wk, stage2_wp, stage2_k_high, stage2_first, stage2_last})
+        .x       (stage1_wk_sum),
+        .y       (stage1_wk_carry),
+        .q       (stage2_wk)
+    );
+
+    fit_sum_register #(.WIDTH(37)) u_stage2_wp (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (stage1_valid),
+        .x       (stage1_wp_sum),
+        .y       (stage1_wp_carry),
+        .q       (stage2_wp)
+    );
+
+    fit_register #(.WIDTH(6)) u_stage2 (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (stage1_valid),
+        .d       ({stage1_k[7:4], stage1_first, stage1_last}),
+        .q       ({stage2_k_high, stage2_first, stage2_last})
     );
 
     // The nibble has its own register so that no select sits in front of the multipliers.
@@ -128,20 +145,62 @@ module fit_unit (
         .q       (stage2_nibble)
     );
 
+    logic [3:0][23:0] wkk_rows;
+    logic [3:0][40:0] wkp_rows;
+    logic [23:0]      wkk_sum;
+    logic [23:0]      wkk_carry;
+    logic [40:0]      wkp_sum;
+    logic [40:0]      wkp_carry;
+
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            wkk_rows[i] = stage2_nibble[i] ? 24'(stage2_wk) << i : 24'd0;
+            wkp_rows[i] = stage2_nibble[i] ? 41'($signed(stage2_wp)) << i : 41'd0;
+        end
+    end
+
+    fit_carry_save #(.ROWS(4), .BITS(24)) u_wkk_tree (
+        .rows  (wkk_rows),
+        .sum   (wkk_sum),
+        .carry (wkk_carry)
+    );
+
+    fit_carry_save #(.ROWS(4), .BITS(41)) u_wkp_tree (
+        .rows  (wkp_rows),
+        .sum   (wkp_sum),
+        .carry (wkp_carry)
+    );
+
     logic [23:0] stage3_wkk;
     logic [40:0] stage3_wkp;
     logic        stage3_high;
     logic        stage3_first;
     logic        stage3_last;
 
-    fit_register #(.WIDTH(68)) u_stage3 (
+    fit_sum_register #(.WIDTH(24)) u_stage3_wkk (
         .clk     (clk),
         .scan_en (scan_en),
         .enable  (stage2_valid || stage3_second),
-        .d       ({24'(stage2_wk * stage2_nibble),
-                   41'($signed(stage2_wp) * $signed({1'b0, stage2_nibble})),
-                   stage3_second, stage2_first, stage2_last}),
-        .q       ({stage3_wkk, stage3_wkp, stage3_high, stage3_first, stage3_last})
+        .x       (wkk_sum),
+        .y       (wkk_carry),
+        .q       (stage3_wkk)
+    );
+
+    fit_sum_register #(.WIDTH(41)) u_stage3_wkp (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (stage2_valid || stage3_second),
+        .x       (wkp_sum),
+        .y       (wkp_carry),
+        .q       (stage3_wkp)
+    );
+
+    fit_register #(.WIDTH(3)) u_stage3 (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (stage2_valid || stage3_second),
+        .d       ({stage3_second, stage2_first, stage2_last}),
+        .q       ({stage3_high, stage3_first, stage3_last})
     );
 
     always_ff @(posedge clk) begin
@@ -170,38 +229,49 @@ module fit_unit (
     logic [34:0] frame_wkk;
     logic [44:0] frame_wp;
     logic [52:0] frame_wkp;
-    logic [19:0] next_w;
-    logic [26:0] next_wk;
-    logic [34:0] next_wkk;
-    logic [44:0] next_wp;
-    logic [52:0] next_wkp;
-
-    assign next_w = (port_first ? 20'd0 : frame_w) + 20'(port_weight);
-    assign next_wk = (stage2_first ? 27'd0 : frame_wk) + 27'(stage2_wk);
-    assign next_wp = (stage2_first ? 45'd0 : frame_wp) + 45'($signed(stage2_wp));
-    assign next_wkk = (stage3_first && !stage3_high ? 35'd0 : frame_wkk)
-                    + (stage3_high ? 35'({stage3_wkk, 4'd0}) : 35'(stage3_wkk));
-    assign next_wkp = (stage3_first && !stage3_high ? 53'd0 : frame_wkp)
-                    + (stage3_high ? 53'($signed({stage3_wkp, 4'd0})) : 53'($signed(stage3_wkp)));
-
-    fit_register #(.WIDTH(20)) u_frame_w (
-        .clk (clk), .scan_en (scan_en), .enable (port_valid), .d (next_w), .q (frame_w)
+    fit_sum_register #(.WIDTH(20)) u_frame_w (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (port_valid),
+        .x       (port_first ? 20'd0 : frame_w),
+        .y       (20'(port_weight)),
+        .q       (frame_w)
     );
 
-    fit_register #(.WIDTH(27 + 45)) u_frame_wk_wp (
+    fit_sum_register #(.WIDTH(27)) u_frame_wk (
         .clk     (clk),
         .scan_en (scan_en),
         .enable  (stage2_valid),
-        .d       ({next_wk, next_wp}),
-        .q       ({frame_wk, frame_wp})
+        .x       (stage2_first ? 27'd0 : frame_wk),
+        .y       (27'(stage2_wk)),
+        .q       (frame_wk)
     );
 
-    fit_register #(.WIDTH(35 + 53)) u_frame_wkk_wkp (
+    fit_sum_register #(.WIDTH(45)) u_frame_wp (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (stage2_valid),
+        .x       (stage2_first ? 45'd0 : frame_wp),
+        .y       (45'($signed(stage2_wp))),
+        .q       (frame_wp)
+    );
+
+    fit_sum_register #(.WIDTH(35)) u_frame_wkk (
         .clk     (clk),
         .scan_en (scan_en),
         .enable  (stage3_valid),
-        .d       ({next_wkk, next_wkp}),
-        .q       ({frame_wkk, frame_wkp})
+        .x       (stage3_first && !stage3_high ? 35'd0 : frame_wkk),
+        .y       (stage3_high ? 35'({stage3_wkk, 4'd0}) : 35'(stage3_wkk)),
+        .q       (frame_wkk)
+    );
+
+    fit_sum_register #(.WIDTH(53)) u_frame_wkp (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (stage3_valid),
+        .x       (stage3_first && !stage3_high ? 53'd0 : frame_wkp),
+        .y       (stage3_high ? 53'($signed({stage3_wkp, 4'd0})) : 53'($signed(stage3_wkp))),
+        .q       (frame_wkp)
     );
 
     // Frame tags
