@@ -27,8 +27,21 @@ module fit_divider (
     logic        trial_negative;
     logic [72:0] shifted;
 
+    // LOCAL DIVISOR
+    // The divisor is copied beside the subtract at load, so the determinant's register can sit
+    // anywhere in the fit unit without its wire entering every step.
+    logic [70:0] held_divisor;
+
+    fit_register #(.WIDTH(71)) u_divisor (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (load),
+        .d       (divisor),
+        .q       (held_divisor)
+    );
+
     assign shifted = {remainder[71:0], low[31]};
-    assign trial_sum = {remainder, low[31], 1'b1} + {74'($signed(divisor)) ^ {74{!adding}}, !adding};
+    assign trial_sum = {remainder, low[31], 1'b1} + {74'($signed(held_divisor)) ^ {74{!adding}}, !adding};
     assign trial = trial_sum[73:1];
     assign trial_negative = trial_sum[74];
 
