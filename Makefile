@@ -1,7 +1,9 @@
 PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG := signoff/chitina_dcs.toml
 
-.PHONY: ci model-check cases cases-check signoff-function
+.PHONY: ci model-check cases cases-check signoff-function early
+
+include flow/flow.mk
 
 # REFERENCE MODEL
 model-check:
@@ -20,4 +22,8 @@ cases-check:
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
 
-ci: model-check cases-check signoff-function
+# The placed database's constraints and taps, in every mode and corner.
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+
+ci: model-check cases-check signoff-function place check-floorplan early

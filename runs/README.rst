@@ -9,6 +9,7 @@ run  commit     stage         WNS (ns)  TNS (ns)   hold (ns)  overflow DRC      
 R01  883423c    synthesis     -2.72     -192.8     not run    not run not run   0.737        ABC area script, 128,143 cells
 R01  883423c    synthesis     -3.62     -375.4     not run    not run not run   0.678        ABC speed script, 77,027 cells
 R02  883423c    placement     -3.59     -420.8     not run    not run not run   0.845        width 14, after repair_design, before repair_timing
+R03  18a8256    placement     -0.79     -15.26     not run    not run not run   0.901        width 13, re-pipelined RTL, 2,755 x 1,837 um core, 46.1%
 ==== ========== ============= ========= ========== ========== ======= ========= ============ ==================================================
 
-Records of the runs that decided something: ``r01_synthesis_script.rst``, ``r02_first_placement.rst``.
+Records of the runs that decided something: ``r01_synthesis_script.rst``, ``r02_first_placement.rst``, ``r03_placement_after_repipelining.rst``.

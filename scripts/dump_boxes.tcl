@@ -23,6 +23,9 @@ foreach inst [$block getInsts] {
 
 # PINS
 foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+        continue
+    }
     foreach pin [$term getBPins] {
         set box [$pin getBBox]
         puts $out "pin [$term getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]"

@@ -1,0 +1,83 @@
+FLOW_MK_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_PROJECT := $(abspath $(FLOW_MK_DIR)/..)
+
+FLOW_BUILD ?= $(FLOW_PROJECT)/build/flow
+FLOW_THREADS ?= 4
+FFT_WIDTH ?= 14
+FLOW_RTL ?= $(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv))
+
+FLOW_WORK = $(abspath $(FLOW_BUILD))
+FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/chitina_dcs/base
+FLOW_VIEWS = $(FLOW_WORK)/views
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_MK_DIR)/config.mk \
+    WORK_HOME=$(FLOW_WORK) MACRO_VIEWS=$(FLOW_VIEWS) NUM_CORES=$(FLOW_THREADS) FFT_WIDTH=$(FFT_WIDTH) \
+    VERILOG_FILES="$(abspath $(FLOW_RTL))"
+
+# Settings given on the command line are kept in a file for each stage, which changes only with them.
+define flow_setting
+$(shell mkdir -p $(FLOW_WORK) && echo '$(2)' | cmp -s - $(FLOW_WORK)/$(1) || echo '$(2)' > $(FLOW_WORK)/$(1))
+endef
+$(call flow_setting,synth.settings,FFT_WIDTH=$(FFT_WIDTH) FLOW_RTL=$(FLOW_RTL))
+$(call flow_setting,floorplan.settings,CORE_WIDTH_UM=$(CORE_WIDTH_UM) CORE_HEIGHT_UM=$(CORE_HEIGHT_UM))
+
+.PHONY: views synth synth-count floorplan place check-place check-floorplan clean-flow
+
+# RUN-TIME MACRO VIEWS
+FLOW_VIEW_FILES = $(FLOW_VIEWS)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+    $(FLOW_VIEWS)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+    $(FLOW_VIEWS)/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+    $(FLOW_VIEWS)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+
+views: $(FLOW_VIEW_FILES)
+
+$(FLOW_VIEW_FILES) &: $(FLOW_MK_DIR)/macro_views.py
+	/usr/bin/python3 $(FLOW_MK_DIR)/macro_views.py --out $(FLOW_VIEWS)
+
+# SYNTHESIS
+# A stage whose inputs changed is cleaned and run again, and the flow then redoes the stages after it.
+# A changed SDC only reloads the netlist with it.
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_RTL) $(FLOW_VIEW_FILES) $(FLOW_MK_DIR)/config.mk $(FLOW_WORK)/synth.settings
+	$(ORFS) clean_synth
+	$(ORFS) synth
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_PROJECT)/constraints/func.sdc
+	cp $(FLOW_PROJECT)/constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+
+synth-count: $(FLOW_RESULTS)/1_synth.odb
+	$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/count_cells.tcl RUN_LOG_NAME_STEM=1_count_cells
+
+# FLOORPLAN
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_WORK)/floorplan.settings $(FLOW_MK_DIR)/floorplan.tcl \
+    $(FLOW_MK_DIR)/scan_swap.tcl $(FLOW_MK_DIR)/tapcell.tcl $(FLOW_MK_DIR)/pdn.tcl
+	$(ORFS) clean_floorplan
+	$(ORFS) floorplan
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+
+# PLACEMENT
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_MK_DIR)/global_place.tcl \
+    $(FLOW_MK_DIR)/scan_enable.tcl $(FLOW_MK_DIR)/pins.tcl $(FLOW_MK_DIR)/resize.tcl $(FLOW_MK_DIR)/detail_place.tcl
+	$(ORFS) clean_place
+	$(ORFS) place
+
+# The placed design is checked on every call, so that a failed check never passes on a second run.
+CHECK_PLACE = $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/check_place.tcl RUN_LOG_NAME_STEM=3_check_place
+
+place: $(FLOW_RESULTS)/3_place.odb
+	$(CHECK_PLACE)
+
+# CHECKS
+check-place:
+	$(CHECK_PLACE)
+
+CHECK_FLOORPLAN_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
+check-floorplan:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=3_check_floorplan \
+	    CHECK_FLOORPLAN_ODB=$(abspath $(CHECK_FLOORPLAN_ODB))
+
+clean-flow:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects

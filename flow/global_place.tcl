@@ -1,0 +1,2 @@
+# SCAN
+source $::env(PROJECT_DIR)/flow/scan_enable.tcl

@@ -4,7 +4,7 @@ Chitina-DCS is the dual-comb spectral-line tracking engine of a gas-analyzer SoC
 
 ![Placed layout, cells coloured by unit: window orange-yellow, FFT light blue, line phase green, fit orange, rotate-accumulate pink, host yellow, macros dark grey](doc/layout_placed.png)
 
-The picture is run R02 (commit 883423c) after detailed placement, drawn by `scripts/layout_picture.py`.
+The picture is run R03 (RTL of commit 18a8256) after detailed placement, drawn by `scripts/layout_picture.py`. Pins are red.
 
 ## Targets and results
 
@@ -15,16 +15,17 @@ The picture is run R02 (commit 883423c) after detailed placement, drawn by `scri
 | bench runs against the model | all pass | 11 of 11 | signoff bench, 4979ebe |
 | line and branch coverage | 90% | pass | signoff coverage, 4979ebe |
 | mutants caught | 26 of 30, 14 of 20 | pass, 5 survivors | signoff mutants, 4979ebe |
-| synthesized cells | 114,000 (1.5 x 76,000) | 72,631 at width 14 | R02, 883423c |
-| setup at ss after placement | WNS no worse than -0.6 ns | -3.59 ns | R02, 883423c |
-| utilization | 46% | 53.8% | R02, 883423c |
+| synthesized cells | 114,000 (1.5 x 76,000) | 70,106 at width 13 | R03, 18a8256 |
+| setup at ss after placement | WNS no worse than -0.6 ns | -0.79 ns (TNS -15.26 ns) | R03, 18a8256 |
+| utilization, aspect | 46%, 1.5:1 | 46.1%, 1.501 | R03, 18a8256 |
+| placement, floorplan and early sign-off checks | pass | pass | R03, 18a8256 |
 | hold, skew, insertion delay, idle power, IR drop, DRC, LVS | specification | not run yet | |
 
 ## State
 
 Closed: the specification (`doc/spec.rst`), the interface description (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model and its eleven cases, the full-size RTL at FFT_WIDTH 13, and the self-checking testbench, which passes every run in signoff together with coverage and mutants.
 
-Open: placed timing at ss is not yet within 5% of the period, the fit and FFT stages named in `runs/r02_first_placement.rst` are being re-pipelined, and the outline must grow to hold the measured cell area at 46%. Scan stitching, clock trees, routing, GDS and the full sign-off have not been run. The design is not signed off.
+Open: placed timing at ss is 0.79 ns short (6.6% of the period) in the fit's sign test, the stage-6 twiddle multiplier's final add and the divider steps, against about 5% aimed for before the clock tree. The measured size, 70,106 cells, is far over the planned 38,000 (within the size bar), and the specification's size table still shows the plan. Scan stitching, clock trees, routing, GDS and the full sign-off have not been run. The design is not signed off.
 
 ## Using it
 
@@ -39,6 +40,9 @@ The test command, which CI runs through `.ci/run`:
 | `make model-check` | holds the reference model to floating-point references |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make cases-check` | fails if the committed cases differ from a fresh run of the generator |
-| `make ci` | the above, then `signoff run --only lock,design,bench,coverage,mutants` |
+| `make place` | synthesis, floorplan and placement in ORFS with our hooks, then our placement check |
+| `make check-floorplan` | holds the placed database and the flow settings to the floorplan and scan targets |
+| `make early` | `signoff run --early` on the placed database |
+| `make ci` | all of the above, with `signoff run --only lock,design,bench,coverage,mutants` |
 
 The reference model (`model/chitina_model.py`) computes every formula of the specification with exact integers, and `model/check_model.py` compares it with floating-point transforms, CORDIC references and known fits, including a drift through a turn and a converter offset.
