@@ -200,14 +200,14 @@ Pipeline and latency
 ========================== ==================================================================== =======================
 unit                       stages                                                               latency (cycles)
 ========================== ==================================================================== =======================
-sample input and window    input register, table address, two-cycle table read, multiply          to be measured
-FFT                        nine butterflies, -j, W8 and twiddle rotations, delay macros           to be measured
-line phase                 selection, quadrant, 15 CORDIC iterations, unwrap                      to be measured
-fit                        products and frame sums, merge, sequential solve                       to be measured
+sample input and window    input register, table address, two-cycle table read, multiply          5 from the pin
+FFT                        nine butterflies, -j, W8 and twiddle rotations, delay macros           24 after position 511
+line phase                 selection, quadrant, 15 CORDIC iterations, unwrap                      19
+fit                        products and frame sums, merge, two dividers side by side              80 after line 255
 fit output                 output register at the east edge                                       1
 ========================== ==================================================================== =======================
 
-One sample enters per cycle and one fit leaves per frame, so a sustained stream of back-to-back frames gives one fit every 512 cycles. The fit of frame n must leave within 700 cycles of L(n), the servo loop's budget. The testbench measures the worst case as ``fit_latency_cycles``.
+One sample enters per cycle and one fit leaves per frame, so a sustained stream of back-to-back frames gives one fit every 512 cycles. The fit of frame n must leave within 700 cycles of L(n), the servo loop's budget. The testbench measures the worst case as ``fit_latency_cycles``, 637 cycles in the workload run, 63 cycles inside the budget.
 
 Floorplan
 ---------
@@ -238,15 +238,15 @@ Size
 ----
 
 ========================== ===================================== ==========================
-unit                       plan at W = 14 (cells)                first synthesis (cells)
+unit                       plan at W = 14 (cells)                first synthesis at W = 13
 ========================== ===================================== ==========================
-window                     1,200                                 to be counted
-FFT                        16,000                                to be counted
-line phase                 4,500                                 to be counted
-fit                        8,500                                 to be counted
-rotate-accumulate          5,000                                 to be counted
-host, clocks and resets    2,500                                 to be counted
-total                      about 38,000                          to be counted
+window                     1,200                                 1,916
+FFT                        16,000                                27,558
+line phase                 4,500                                 7,395
+fit                        8,500                                 18,971
+rotate-accumulate          5,000                                 12,595
+host, clocks and resets    2,500                                 1,671
+total                      about 38,000                          70,106
 ========================== ===================================== ==========================
 
-The first synthesis is counted by unit, and W is then set within 13 to 16 to come nearest 38,000.
+The first synthesis of the full RTL counted 72,631 cells at W = 14, so W is set to 13, the accepted width nearest the plan. The plan is corrected to about 70,000 cells and 0.64 mm2 of standard cells after synthesis, which grow to 0.90 mm2 with scan flops, taps and repair buffers after placement. Nothing was padded or cut. The larger units carry fast adders (the synthesis maps every wide add as a parallel-prefix tree), one adder pair for each CORDIC iteration, and two dividers, all to meet the 12 ns stage at the slow corner. The outline that 46% gives for the placed area at 1.5:1 is (0.90 + 1.43) / 0.46 = 5.06 mm2, so the core is 2,755 x 1,837 um.

@@ -25,7 +25,7 @@ The picture is run R03 (RTL of commit 18a8256) after detailed placement, drawn b
 
 Closed: the specification (`doc/spec.rst`), the interface description (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model and its eleven cases, the full-size RTL at FFT_WIDTH 13, and the self-checking testbench, which passes every run in signoff together with coverage and mutants.
 
-Open: placed timing at ss is 0.79 ns short (6.6% of the period) in the fit's sign test, the stage-6 twiddle multiplier's final add and the divider steps, against about 5% aimed for before the clock tree. The measured size, 70,106 cells, is far over the planned 38,000 (within the size bar), and the specification's size table still shows the plan. Scan stitching, clock trees, routing, GDS and the full sign-off have not been run. The design is not signed off.
+Open: placed timing at ss is 0.79 ns short (6.6% of the period) in the fit's sign test, the stage-6 twiddle multiplier's final add and the divider steps, against about 5% aimed for before the clock tree. The measured size, 70,106 cells, is far over the planned 38,000 but within the size bar, and the specification now states it with the derived outline. Scan stitching, clock trees, routing, GDS and the full sign-off have not been run. The design is not signed off.
 
 ## Using it
 
