@@ -19,6 +19,8 @@ RESTART_GAP = 2000
 RESET_GAP = 6000
 READ_GAP = 12000
 DIM_AMPLITUDE = 6
+MAX_SLOTS = 64
+WORKLOAD_FRAMES = 64
 
 # frame_ctrl bits above the break position and early mark
 NEW_RUN_BIT = 11
@@ -78,10 +80,11 @@ def hann_seeds():
     return {"seed_offset": turns24(0.1), "seed_spacing": spacing_for_delay(HANN_DELAY)}
 
 
+# Enough back-to-back frames for FRAME_COUNT to reach 64
 def workload_case():
     rng = np.random.RandomState(101)
     frames = [model.Frame(stimulus.burst(0.1 + 0.004 * j, HANN_DELAY, 3000, noise=2.0, rng=rng))
-              for j in range(10)]
+              for j in range(WORKLOAD_FRAMES)]
     return Case("workload", HANN, frames, **hann_seeds())
 
 
@@ -105,6 +108,10 @@ def impulse_tone_case():
         stimulus.tone([37], 20, [0.3]),
         stimulus.tone([64, 200], 12, [0.0, 0.6]),
         stimulus.tone([255], 24, [0.1]),
+
+        # The stage-9 imaginary difference of bin 412 reaches 4022, 73 codes short of saturation, so an
+        # error of 128 in that subtraction sets FFT_OVERFLOW.
+        stimulus.tone([100], 31.5, [0.75]),
         stimulus.uniform(15, rng),
     ]
     # a long gap after every pair leaves time to read both halves of the bin buffer
@@ -229,8 +236,8 @@ def frame_control(frame):
 def generate(case, width, out):
     window_table = model.hann_window() if case.window_kind == HANN else model.flat_window()
     twiddles = model.twiddle_table()
-    if len(case.frames) > 24:
-        raise ValueError(f"{case.name}: more than 24 frame slots")
+    if len(case.frames) > MAX_SLOTS:
+        raise ValueError(f"{case.name}: more than {MAX_SLOTS} frame slots")
     fft_scale = case.fft_scale
     if fft_scale is None:
         fft_scale = choose_scale(case.frames, window_table, twiddles, width)

@@ -32,7 +32,7 @@ module chitina_dcs_tb;
     localparam int ACC_OVERFLOW = 4;
 
     // LIMITS AND CODES
-    localparam int MAX_FRAMES = 24;
+    localparam int MAX_FRAMES = 64;
     localparam int MAX_OCCURRENCES = 512;
     localparam int MAX_PASSES = 256;
     localparam int LATENCY_LIMIT = 700;
