@@ -301,14 +301,20 @@ module host_axi (
 
     clock_gate u_response_gate (
         .clk         (clk),
-        .enable      (respond),
+        .enable      (respond || !reset_n),
         .test_enable (scan_en),
         .gated_clk   (response_clk)
     );
 
+    // The response codes are control outputs, so they leave reset as OKAY. The read data is not reset.
     always_ff @(posedge response_clk) begin
-        s_axi_bresp <= respond_error ? SLVERR : OKAY;
-        s_axi_rresp <= respond_error ? SLVERR : OKAY;
+        if (!reset_n) begin
+            s_axi_bresp <= OKAY;
+            s_axi_rresp <= OKAY;
+        end else begin
+            s_axi_bresp <= respond_error ? SLVERR : OKAY;
+            s_axi_rresp <= respond_error ? SLVERR : OKAY;
+        end
         s_axi_rdata <= respond_rdata;
     end
 
