@@ -1,9 +1,10 @@
 PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG := signoff/chitina_dcs.toml
 
-.PHONY: ci model-check cases cases-check signoff-function early
+.PHONY: ci model-check cases cases-check signoff-function early signoff own-checks check-chains scan-shift clock-report
 
 include flow/flow.mk
+include scripts/checks.mk
 
 # REFERENCE MODEL
 model-check:
@@ -26,4 +27,31 @@ signoff-function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-ci: model-check cases-check signoff-function place check-floorplan early
+ci: model-check cases-check signoff-function place check-floorplan check-chains early
+
+# SCAN CHAINS
+CHECK_CHAINS_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
+check-chains:
+	CHECK_CHAINS_ODB=$(abspath $(CHECK_CHAINS_ODB)) openroad -no_init -no_splash -exit scripts/check_chains.tcl
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FLOW_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.txt \
+	    --out build/checks/scan_shift
+
+# CLOCK TREE
+clock-report:
+	CLOCK_REPORT_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    openroad -no_init -no_splash -exit scripts/clock_report.tcl
+
+# FULL SIGN-OFF
+# Every check runs even when an earlier one fails, and the target fails if any of them did.
+own-checks:
+	$(MAKE) -k check-floorplan CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/6_final.odb check-chains CHECK_CHAINS_ODB=$(FLOW_RESULTS)/6_final.odb \
+	    scan-shift clock-report hold-share idle-power four-state
+
+signoff: finish handoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 8 --record || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

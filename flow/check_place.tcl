@@ -25,7 +25,7 @@ proc ::sta::sta_warn {id message} {
     lappend ::sdc_warnings "STA-$id $message"
     ::sta::sta_warn_counted $id $message
 }
-read_sdc $::env(FLOW_SDC)
+read_sdc $::env(FUNC_SDC)
 rename ::sta::sta_warn {}
 rename ::sta::sta_warn_counted ::sta::sta_warn
 foreach warning $::sdc_warnings {

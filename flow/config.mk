@@ -19,12 +19,15 @@ CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+# The typical corner serves only the hand-off views and power.
+export TYPICAL_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__tt_025C_1v80.lib $(SRAM_LIBS)
 export RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 # CONSTRAINTS
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
-# The flow unsets SDC_FILE after synthesis, and our own checks read the committed file.
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+# The flow unsets SDC_FILE after synthesis, so the hooks that read the SDC again take these names.
 export FLOW_SDC = $(SDC_FILE)
+export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
 
 # SYNTHESIS
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
@@ -60,7 +63,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
-export PLACE_DENSITY = 0.50
+# At 0.50 the fit's wide buses packed 40 um bins to 88% and overflowed met3 in global routing.
+export PLACE_DENSITY = 0.40
 export GPL_ROUTABILITY_DRIVEN = 0
 # Repair inside timing-driven global placement made no progress in 25 minutes at this size.
 export GPL_TIMING_DRIVEN = 0
@@ -68,6 +72,19 @@ export GPL_TIMING_DRIVEN = 0
 export ENABLE_DPO = 0
 export HOLD_SLACK_MARGIN = 0.15
 
+# CLOCK TREE
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+# Port budgets follow the tree, so timing is repaired in our own hook after the SDC is read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+
 # ROUTING
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+# Overflow in the fit fell from 45 cells after 30 rip-up iterations to one after 40 (run R04).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
+# Repair after global routing reroutes each changed net and passed 1,000 of 89,000 nets in 30 minutes
+# (run R04), so timing is repaired after the tree and mended by ECO on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/antennas.tcl

@@ -3,7 +3,7 @@ FLOW_PROJECT := $(abspath $(FLOW_MK_DIR)/..)
 
 FLOW_BUILD ?= $(FLOW_PROJECT)/build/flow
 FLOW_THREADS ?= 4
-FFT_WIDTH ?= 14
+FFT_WIDTH ?= 13
 FLOW_RTL ?= $(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv))
 
 FLOW_WORK = $(abspath $(FLOW_BUILD))
@@ -13,14 +13,21 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLO
     WORK_HOME=$(FLOW_WORK) MACRO_VIEWS=$(FLOW_VIEWS) NUM_CORES=$(FLOW_THREADS) FFT_WIDTH=$(FFT_WIDTH) \
     VERILOG_FILES="$(abspath $(FLOW_RTL))"
 
-# Settings given on the command line are kept in a file for each stage, which changes only with them.
+# Each stage keeps its settings in a file that changes only with their content: those given on the
+# command line, and a checksum of the stage's sections of config.mk.
 define flow_setting
 $(shell mkdir -p $(FLOW_WORK) && echo '$(2)' | cmp -s - $(FLOW_WORK)/$(1) || echo '$(2)' > $(FLOW_WORK)/$(1))
 endef
-$(call flow_setting,synth.settings,FFT_WIDTH=$(FFT_WIDTH) FLOW_RTL=$(FLOW_RTL))
-$(call flow_setting,floorplan.settings,CORE_WIDTH_UM=$(CORE_WIDTH_UM) CORE_HEIGHT_UM=$(CORE_HEIGHT_UM))
+config_section = $(shell sed -n '/^# $(1)$$/,/^# [A-Z][A-Z -]*$$/p' $(FLOW_MK_DIR)/config.mk | md5sum | cut -c1-32)
+$(call flow_setting,synth.settings,FFT_WIDTH=$(FFT_WIDTH) FLOW_RTL=$(FLOW_RTL) \
+    $(foreach section,MACRO.VIEWS CORNERS CONSTRAINTS SYNTHESIS,$(call config_section,$(section))))
+$(call flow_setting,floorplan.settings,CORE_WIDTH_UM=$(CORE_WIDTH_UM) CORE_HEIGHT_UM=$(CORE_HEIGHT_UM) \
+    $(call config_section,FLOORPLAN))
+$(call flow_setting,place.settings,$(call config_section,PLACEMENT))
+$(call flow_setting,cts.settings,$(call config_section,CLOCK.TREE))
+$(call flow_setting,route.settings,$(call config_section,ROUTING))
 
-.PHONY: views synth synth-count floorplan place check-place check-floorplan clean-flow
+.PHONY: views synth synth-count floorplan place check-place check-floorplan cts route finish handoff clean-flow
 
 # RUN-TIME MACRO VIEWS
 FLOW_VIEW_FILES = $(FLOW_VIEWS)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
@@ -36,12 +43,12 @@ $(FLOW_VIEW_FILES) &: $(FLOW_MK_DIR)/macro_views.py
 # SYNTHESIS
 # A stage whose inputs changed is cleaned and run again, and the flow then redoes the stages after it.
 # A changed SDC only reloads the netlist with it.
-$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_RTL) $(FLOW_VIEW_FILES) $(FLOW_MK_DIR)/config.mk $(FLOW_WORK)/synth.settings
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_RTL) $(FLOW_VIEW_FILES) $(FLOW_WORK)/synth.settings
 	$(ORFS) clean_synth
 	$(ORFS) synth
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_PROJECT)/constraints/func.sdc
-	cp $(FLOW_PROJECT)/constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_PROJECT)/constraints/func.sdc $(FLOW_PROJECT)/constraints/flow.sdc
+	cp $(FLOW_PROJECT)/constraints/flow.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 
 synth: $(FLOW_RESULTS)/1_synth.odb
@@ -58,8 +65,8 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_WORK)/floorp
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 # PLACEMENT
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_MK_DIR)/global_place.tcl \
-    $(FLOW_MK_DIR)/scan_enable.tcl $(FLOW_MK_DIR)/pins.tcl $(FLOW_MK_DIR)/resize.tcl $(FLOW_MK_DIR)/detail_place.tcl
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_WORK)/place.settings $(FLOW_MK_DIR)/global_place.tcl \
+    $(FLOW_MK_DIR)/scan_enable.tcl $(FLOW_MK_DIR)/scan_stitch.tcl $(FLOW_MK_DIR)/pins.tcl $(FLOW_MK_DIR)/resize.tcl $(FLOW_MK_DIR)/detail_place.tcl
 	$(ORFS) clean_place
 	$(ORFS) place
 
@@ -68,6 +75,39 @@ CHECK_PLACE = $(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/check_place.tcl RUN_LOG_NAME
 
 place: $(FLOW_RESULTS)/3_place.odb
 	$(CHECK_PLACE)
+
+# CLOCK TREE
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_WORK)/cts.settings $(FLOW_MK_DIR)/cts.tcl $(FLOW_MK_DIR)/cts_repair.tcl \
+    $(FLOW_PROJECT)/constraints/skew_schedule.tcl $(FLOW_PROJECT)/constraints/flow.sdc
+	$(ORFS) clean_cts
+	$(ORFS) cts
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+# ROUTING
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_WORK)/route.settings $(FLOW_MK_DIR)/global_route.tcl $(FLOW_MK_DIR)/antennas.tcl
+	$(ORFS) clean_route
+	$(ORFS) route
+
+route: $(FLOW_RESULTS)/5_route.odb
+
+# FINISH
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) clean_finish
+	$(ORFS) finish
+
+finish: $(FLOW_RESULTS)/6_final.gds
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist, SDC by mode, and Liberty and SPEF for each corner.
+FLOW_HANDOFF = $(FLOW_WORK)/handoff
+HANDOFF_CORNERS = slow typical fast
+
+$(FLOW_HANDOFF)/chitina_dcs.lef: $(FLOW_RESULTS)/6_final.gds $(FLOW_MK_DIR)/handoff.tcl
+	$(foreach corner,$(HANDOFF_CORNERS),$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$(corner) \
+	    HANDOFF_CORNER=$(corner) HANDOFF_DIR=$(FLOW_HANDOFF) &&) true
+
+handoff: $(FLOW_HANDOFF)/chitina_dcs.lef
 
 # CHECKS
 check-place:

@@ -10,6 +10,11 @@ R01  883423c    synthesis     -2.72     -192.8     not run    not run not run   
 R01  883423c    synthesis     -3.62     -375.4     not run    not run not run   0.678        ABC speed script, 77,027 cells
 R02  883423c    placement     -3.59     -420.8     not run    not run not run   0.845        width 14, after repair_design, before repair_timing
 R03  18a8256    placement     -0.79     -15.26     not run    not run not run   0.901        width 13, re-pipelined RTL, 2,755 x 1,837 um core, 46.1%
+R04  18a8256    placement     -0.15     -0.76      not run    not run not run   0.901        R03's database with setup repair before legalization
+R04  18a8256    global route  -0.063    not read   repaired   45      not run   0.945        stock tree, 492 hold buffers; GRT-0116 in the fit
+R05  f16bfe4    placement     -0.06     -0.11      not run    not run not run   0.932        density 0.40, scan chains, scan controls buffered
 ==== ========== ============= ========= ========== ========== ======= ========= ============ ==================================================
 
-Records of the runs that decided something: ``r01_synthesis_script.rst``, ``r02_first_placement.rst``, ``r03_placement_after_repipelining.rst``.
+Records of the runs that decided something: ``r01_synthesis_script.rst``, ``r02_first_placement.rst``, ``r03_placement_after_repipelining.rst``, ``r04_setup_repair_and_first_route.rst``, ``r05_placement_with_scan_chains.rst``.
+
+R04's global-route row gives setup after the tree and its repair, and the overflow of the first 30 rip-up iterations.

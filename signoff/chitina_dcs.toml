@@ -3,10 +3,13 @@ design = "design.json"
 patience = 3
 related_clocks = [["core_clk", "axi_clk"]]
 
+[vars]
+flow = "build/flow"                # the flow's WORK_HOME, FLOW_BUILD in flow/flow.mk
+
 [files]
-synth = "build/flow/results/sky130hd/chitina_dcs/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/chitina_dcs/base/6_final.odb"
-gds = "build/flow/results/sky130hd/chitina_dcs/base/6_final.gds"
+synth = "$flow/results/sky130hd/chitina_dcs/base/1_2_yosys.v"
+odb = "$flow/results/sky130hd/chitina_dcs/base/6_final.odb"
+gds = "$flow/results/sky130hd/chitina_dcs/base/6_final.gds"
 
 [timing]
 max_slew_ns = 0.5                # set_max_transition in both SDCs
@@ -22,6 +25,17 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # PORTS
+# The chain ports have no budget in the specification. In func mode they idle, and get half of core_clk's period.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
 # Shift mode has no budgets in the specification, so every port gets a fifth of scan_clk's period.
 [[timing.port]]
 name = "*"
@@ -39,11 +53,11 @@ load_ff = 10
 # MACROS
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
-lef = "build/flow/views/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+lef = "$flow/views/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/views/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$flow/views/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = [
@@ -77,6 +91,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops in the floorplan step, and chains are stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock source to another, so that shift holds across the change"
 
 # CROSSINGS
 [[crossing]]
