@@ -73,10 +73,16 @@ export ENABLE_DPO = 0
 export HOLD_SLACK_MARGIN = 0.15
 
 # CLOCK TREE
+# The hook builds the levels above the clock gates and adds their nets here as -clk_nets.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+    -buf_list "sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16"
 # Port budgets follow the tree, so timing is repaired in our own hook after the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+# With scan_mode free in the flow SDC, the stock stage reports trace clock paths through the mux select
+# and did not end in 10 minutes (run R06). Timing is read by our own scripts and by signoff instead.
+export SKIP_REPORT_METRICS = 1
 
 # ROUTING
 export MIN_ROUTING_LAYER = met1

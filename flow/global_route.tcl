@@ -6,3 +6,12 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
+
+# CLOCK NET RULES
+# Incremental routing in antenna repair stopped with a heap underflow (GRT-0183) on a clock net
+# that carried the tree's non-default rule, so clock nets route with the default rule.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}

@@ -36,4 +36,13 @@ hold buffers                    not run        492
 global route overflow           not run        45
 =============================== ============== ==============
 
-Not run in this attempt: scan stitching, our own clock hook and skew schedule, detailed routing and GDS.
+Global routing was then repeated twice on the same clock-tree database:
+
+- With 100 rip-up iterations in place of 30 the overflow fell to one cell by iteration 40 and to none at the end (``Total 2267194 541142 23.87% 0 / 0 / 0``). The repair that follows global routing then stalled: ``repair_design`` passed 1,000 of 89,047 nets in 30 minutes, since each change is routed again incrementally. The flow now skips repair after global routing (``SKIP_INCREMENTAL_REPAIR = 1``), since timing is repaired after the tree and mended by ECO on the routed database.
+- Without that repair, antenna repair inserted 1,039 and then 283 diodes and stopped on a clock net::
+
+      [ERROR GRT-0183] Net clknet_0_u_fit\/u_sum_w\/g_bank\[0\].bank_clk: heap underflow during 3D maze routing.
+
+  The net carried the tree's non-default rule. The global-route hook now clears the non-default rule from every net before routing (503 nets on this database).
+
+R04 was stopped there, since R06 carries every fix. Not run: our own clock hook and skew schedule, detailed routing and GDS.
