@@ -41,7 +41,7 @@ scan-shift:
 
 # CLOCK TREE
 clock-report:
-	CLOCK_REPORT_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	CLOCK_REPORT_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef CLOCK_REPORT_VIEWS=$(FLOW_VIEWS) \
 	    openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
 # FULL SIGN-OFF

@@ -218,7 +218,7 @@ The south row holds ``u_window/u_table``, ``u_fft/u_delay256``, ``u_fft/u_delay1
 
 Pins follow the data flow: samples on the west edge, fits on the east edge, AXI4-Lite on the north edge above the host, and scan on the south edge. The clock and reset pins and both clock muxes sit on the north edge above the channel between ``u_bins`` and ``u_accum_i``, so the trunks drop straight into the logic band.
 
-Size derivation. The first estimate is about 0.55 mm2 of standard cells and 1.43 mm2 of macros (four 256x32 macros at 0.191 mm2 each in the south row, two more and the 0.285 mm2 512x32 macro in the north row). At 46% the core is (0.55 + 1.43) / 0.46 = 4.30 mm2, so 2,540 x 1,690 um at 1.5:1. The south row is 4 x 479.8 + 3 x 120 = 2,279 um wide and the north row 683.1 + 2 x 479.8 + 2 x 120 = 1,883 um. The outline is fixed at RTL freeze from the cell area of the first routed run.
+Size derivation. The first estimate is about 0.55 mm2 of standard cells and 1.43 mm2 of macros (four 256x32 macros at 0.191 mm2 each in the south row, two more and the 0.285 mm2 512x32 macro in the north row). At 46% the core is (0.55 + 1.43) / 0.46 = 4.30 mm2, so 2,540 x 1,690 um at 1.5:1. The south row is 4 x 479.8 + 3 x 120 = 2,279 um wide and the north row 683.1 + 2 x 479.8 + 2 x 120 = 1,883 um. The outline is fixed at RTL freeze from the cell area of the first routed run (see Size).
 
 Clocking
 --------
@@ -250,3 +250,5 @@ total                      about 38,000                          70,106
 ========================== ===================================== ==========================
 
 The first synthesis of the full RTL counted 72,631 cells at W = 14, so W is set to 13, the accepted width nearest the plan. The plan is corrected to about 70,000 cells and 0.64 mm2 of standard cells after synthesis, which grow to 0.90 mm2 with scan flops, taps and repair buffers after placement. Nothing was padded or cut. The larger units carry fast adders (the synthesis maps every wide add as a parallel-prefix tree), one adder pair for each CORDIC iteration, and two dividers, all to meet the 12 ns stage at the slow corner. The outline that 46% gives for the placed area at 1.5:1 is (0.90 + 1.43) / 0.46 = 5.06 mm2, so the core is 2,755 x 1,837 um.
+
+RTL freeze and outline. The RTL is frozen at commit 41c027c, the state that run R06 took through the clock tree and routing. Any later change needs a reason from a report, a review or a failing test. After global routing and antenna repair, R06 holds 0.997 mm2 of standard cells (taps, buffers, clock cells, hold buffers and diodes included, no fill) and 1.429 mm2 of macros. At 46% the core is (0.997 + 1.429) / 0.46 = 5.273 mm2, so the outline at 1.5:1 is 2,812 x 1,875 um, which the floorplan now uses. Snapped to whole sites and rows the core is 2,811.98 x 1,874.08 um, and with the flow's margins of 10.12 um at the sides and 10.88 um at the top and bottom the die is 2,832.22 x 1,895.84 um, or 5,369,400 um2. R06 itself ran on the earlier core of 2,755 x 1,837 um, where its cells fill 48.0%.
