@@ -73,7 +73,7 @@ export ENABLE_DPO = 0
 export HOLD_SLACK_MARGIN = 0.15
 
 # CLOCK TREE
-# The hook builds the levels above the clock gates and adds their nets here as -clk_nets.
+# The tree builder works below the clock muxes, which the hook holds below the clock pins.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
     -buf_list "sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16"
