@@ -73,9 +73,9 @@ export ENABLE_DPO = 0
 export HOLD_SLACK_MARGIN = 0.15
 
 # CLOCK TREE
-# The tree builder works below the clock muxes, which the hook holds below the clock pins.
+# The hook builds the levels above the clock gates and adds their nets here as -clk_nets.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -dont_use_dummy_load \
     -buf_list "sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16"
 # Port budgets follow the tree, so timing is repaired in our own hook after the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1

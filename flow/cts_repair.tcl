@@ -2,15 +2,12 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Mean late arrival at the ordinary flops of one clock, in ns, macros and scheduled sinks left out.
-proc ordinary_mean {clock} {
+# Mean late arrival at the flops of one clock, in ns, macros left out.
+proc flop_mean {clock} {
     set sum 0.0
     set count 0
     foreach pin [all_registers -clock_pins] {
-        if {[string match sky130_sram_* [[[$pin instance] cell] name]] || [dict exists $::scheduled_pins [get_full_name $pin]]} {
-            continue
-        }
-        if {[get_full_name [get_property $pin clocks]] ne $clock} {
+        if {[string match sky130_sram_* [[[$pin instance] cell] name]] || [get_full_name [get_property $pin clocks]] ne $clock} {
             continue
         }
         set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
@@ -20,11 +17,160 @@ proc ordinary_mean {clock} {
 }
 
 # SKEW SCHEDULE
+# Offsets at macros and their port registers would need their own branches, which this hook does not build,
+# so a schedule with entries stops the flow.
 source $::env(PROJECT_DIR)/constraints/skew_schedule.tcl
 if {[llength $skew_schedule]} {
-    utl::error FLW 943 "The skew schedule lists offsets, and this hook applies none yet."
+    utl::error FLW 943 "The skew schedule lists [llength $skew_schedule] offsets, and this hook applies none."
 }
-set ::scheduled_pins {}
+
+# LEAF SPLIT
+# A bank enable can span units, so some leaf buffers drive registers up to 2 mm apart and their clock pins
+# exceed 150 ps of slew at typical. A leaf net wider than 200 um is split across its longer side, and each
+# half gets its own copy of the buffer in its middle, so both halves keep the same number of stages.
+set splits 0
+for {set round 0} {$round < 4} {incr round} {
+    set wide {}
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] < 2} {
+            continue
+        }
+        set sinks 1
+        foreach iterm $loads {
+            if {![regexp {sky130_fd_sc_hd__s?e?df|sky130_sram_} [[[$iterm getInst] getMaster] getName]]} {
+                set sinks 0
+                break
+            }
+        }
+        set box [$net getTermBBox]
+        if {$sinks && [$box dx] + [$box dy] > 200 * [$block getDbUnitsPerMicron]} {
+            lappend wide [list $driver $loads [expr {[$box dx] > [$box dy] ? 0 : 1}]]
+        }
+    }
+    if {![llength $wide]} {
+        break
+    }
+    foreach item $wide {
+        lassign $item driver loads axis
+        set loads [lsort -integer -command [list apply {{axis a b} {
+            expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+        }} $axis] $loads]
+        set kept [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+        set half [lrange $loads [expr {[llength $loads] / 2}] end]
+        set name [[$driver getInst] getName]_split_$splits
+        set copy [odb::dbInst_create $block [[$driver getInst] getMaster] $name]
+        set net [odb::dbNet_create $block ${name}_clk]
+        $net setSigType CLOCK
+        [$copy findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+        [$copy findITerm X] connect $net
+        set x_sum 0
+        set y_sum 0
+        foreach iterm $half {
+            $iterm disconnect
+            $iterm connect $net
+            lassign [[$iterm getInst] getLocation] x y
+            incr x_sum $x
+            incr y_sum $y
+        }
+        $copy setLocation [expr {$x_sum / [llength $half]}] [expr {$y_sum / [llength $half]}]
+        $copy setPlacementStatus PLACED
+        set x_sum 0
+        set y_sum 0
+        foreach iterm $kept {
+            lassign [[$iterm getInst] getLocation] x y
+            incr x_sum $x
+            incr y_sum $y
+        }
+        [$driver getInst] setLocation [expr {$x_sum / [llength $kept]}] [expr {$y_sum / [llength $kept]}]
+        incr splits
+    }
+}
+global_connect
+estimate_parasitics -placement
+utl::info FLW 945 "Leaf split: $splits clock buffers added."
+
+# SINK BALANCE
+# Each register or macro clock pin hangs from one clock gate or ungated group, and sinks under one of them arrive
+# within a few picoseconds of each other. A gate or group more than 0.15 ns behind the 90th percentile of
+# both clocks is first moved up one level of the distribution. Every one more than 0.15 ns ahead then gets
+# clkbuf_2 cells ahead of its clock pin, counted at 0.25 ns each, in up to six rounds.
+proc gate_means {} {
+    set sums {}
+    foreach pin [all_registers -clock_pins] {
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        while {$driver ne "NULL"} {
+            set inst [$driver getInst]
+            if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] || [regexp {^(core|axi)_group_} [$inst getName]]} {
+                break
+            }
+            set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        }
+        if {$driver ne "NULL"} {
+            dict lappend sums [$inst getName] [get_property $pin arrival_max_rise]
+        }
+    }
+    return [dict map {name arrivals} $sums {expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}}]
+}
+
+# The clock input of each gate or group, and how late its sinks arrive against the target.
+proc gate_gaps {target} {
+    set block [ord::get_db_block]
+    set gaps {}
+    dict for {name mean} [gate_means] {
+        set inst [$block findInst $name]
+        set input [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
+        lappend gaps [list $input [expr {$mean - $target}]]
+    }
+    return $gaps
+}
+
+# Both trees take one target, since paths between them are timed as synchronous.
+set arrivals [lsort -real [lmap pin [all_registers -clock_pins] {get_property $pin arrival_max_rise}]]
+set target [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]]
+
+set hoisted 0
+foreach gap [gate_gaps $target] {
+    lassign $gap input lateness
+    set driver [[$input getNet] getFirstOutput]
+    if {$lateness > 0.15 && [regexp {^(core|axi)_clock_} [[$driver getInst] getName]]} {
+        set parent [[[$driver getInst] findITerm A] getNet]
+        $input disconnect
+        $input connect $parent
+        incr hoisted
+    }
+}
+estimate_parasitics -placement
+
+set pads 0
+for {set round 0} {$round < 6} {incr round} {
+    set early {}
+    foreach gap [gate_gaps $target] {
+        lassign $gap input lateness
+        if {$lateness < -0.15} {
+            lappend early [list $input [expr {max(1, int(-$lateness / 0.25))}]]
+        }
+    }
+    if {![llength $early]} {
+        break
+    }
+    foreach item $early {
+        lassign $item input count
+        set location [lmap value [[$input getInst] getLocation] {expr {double($value) / [$block getDbUnitsPerMicron]}}]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins [$input getName]] \
+                -location $location -buffer_name clock_pad -net_name clock_pad_clk
+        }
+        incr pads $count
+    }
+    estimate_parasitics -placement
+}
+utl::info FLW 944 [format "Sink balance: %d gates or groups moved up, %d clkbuf_2 added, target %.3f ns." \
+    $hoisted $pads $target]
 
 # TREE BALANCE
 # axi_clk has a small tree, so clock buffers go in at its root until its mean matches core_clk's
@@ -32,7 +178,7 @@ set ::scheduled_pins {}
 # root wire in place of the mux. Paths between the two are timed at 12 ns as synchronous clocks.
 set axi_mux [$block findInst u_axi_clock_mux/u_cell]
 set balance_buffers 0
-set lag [expr {[ordinary_mean core_clk] - [ordinary_mean axi_clk]}]
+set lag [expr {[flop_mean core_clk] - [flop_mean axi_clk]}]
 set step 0.0
 while {$lag > 0.15} {
     if {$balance_buffers >= 24} {
@@ -46,12 +192,12 @@ while {$lag > 0.15} {
     }
     incr balance_buffers $count
     estimate_parasitics -placement
-    set settled [expr {[ordinary_mean core_clk] - [ordinary_mean axi_clk]}]
+    set settled [expr {[flop_mean core_clk] - [flop_mean axi_clk]}]
     set step [expr {($lag - $settled) / $count}]
     set lag $settled
 }
 utl::info FLW 941 [format "Tree balance: %d buffers on axi_clk, core_clk mean %.3f ns, axi_clk mean %.3f ns." \
-    $balance_buffers [ordinary_mean core_clk] [ordinary_mean axi_clk]]
+    $balance_buffers [flop_mean core_clk] [flop_mean axi_clk]]
 
 # PORT BUDGETS AFTER THE TREE
 # The SDC measures the mean clock arrival once the tree exists, so it is read again before repair.

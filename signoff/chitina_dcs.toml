@@ -93,6 +93,16 @@ stage = "layout"
 reason = "flops become scan flops in the floorplan step, and chains are stitched after global placement"
 
 [[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response code is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register and table word is 32 bits wide and word-aligned, so the byte offset within a word is not decoded"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock source to another, so that shift holds across the change"
