@@ -4,6 +4,9 @@ SIGNOFF_CONFIG := signoff/chitina_dcs.toml
 .PHONY: ci model-check cases cases-check signoff-function early signoff own-checks check-chains scan-shift clock-report
 
 include flow/flow.mk
+CHECKS_RESULTS = $(FLOW_RESULTS)
+CHECKS_LOGS = $(FLOW_WORK)/logs/sky130hd/chitina_dcs/base
+IDLE_POWER_SRAM_LIB = $(FLOW_VIEWS)/lib
 include scripts/checks.mk
 
 # REFERENCE MODEL

@@ -1,4 +1,5 @@
 # One corner per session, so that each timing model holds only its own corner's delays.
+source $::env(SCRIPTS_DIR)/util.tcl
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_DIR)
 file mkdir $out

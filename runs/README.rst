@@ -13,8 +13,11 @@ R03  18a8256    placement     -0.79     -15.26     not run    not run not run   
 R04  18a8256    placement     -0.15     -0.76      not run    not run not run   0.901        R03's database with setup repair before legalization
 R04  18a8256    global route  -0.063    not read   repaired   45      not run   0.945        stock tree, 492 hold buffers; GRT-0116 in the fit
 R05  f16bfe4    placement     -0.06     -0.11      not run    not run not run   0.932        density 0.40, scan chains, scan controls buffered
+R06  41c027c    global route  -0.246    -0.246     repaired   0       not run   0.997        frozen RTL, stock tree (5.94 ns insertion, 2.18 ns skew), 856 hold buffers
+R06  41c027c    detail route  not read  not read   not read   0       82        0.997        stopped at 82 router violations after nine passes when records were taken
+R07  41c027c    clock tree    -0.016    -0.016     repaired   not run not run   not read     own distribution on R06's placement (4.26 ns, 0.64 ns), 937 hold buffers
 ==== ========== ============= ========= ========== ========== ======= ========= ============ ==================================================
 
-Records of the runs that decided something: ``r01_synthesis_script.rst``, ``r02_first_placement.rst``, ``r03_placement_after_repipelining.rst``, ``r04_setup_repair_and_first_route.rst``, ``r05_placement_with_scan_chains.rst``.
+Records of the runs that decided something: ``r01_synthesis_script.rst``, ``r02_first_placement.rst``, ``r03_placement_after_repipelining.rst``, ``r04_setup_repair_and_first_route.rst``, ``r05_placement_with_scan_chains.rst``, ``r06_first_routed_run.rst``, ``r07_own_clock_distribution.rst``.
 
-R04's global-route row gives setup after the tree and its repair, and the overflow of the first 30 rip-up iterations.
+Rows at the tree or global route give setup after the tree and its repair. R04's global-route row gives the overflow of the first 30 rip-up iterations.

@@ -8,6 +8,8 @@ The picture is run R05 (RTL of commit f16bfe4) after detailed placement, drawn b
 
 ## Targets and results
 
+Figures from runs R06 and R07 are read on databases before detailed routing, with parasitics estimated from placement. They are estimates until the routed database is extracted.
+
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
 | sustained cycles per fit | 512 | 512 | signoff bench, 41c027c |
@@ -16,18 +18,31 @@ The picture is run R05 (RTL of commit f16bfe4) after detailed placement, drawn b
 | line and branch coverage | 90% | 99.5% of lines, 98.4% of branches | signoff coverage, f16bfe4 |
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | signoff mutants, f16bfe4 |
 | no unknown control output after reset | 0 cycles | 0 of 7,898 | four-state simulation, 41c027c |
+| equivalence, structure, crossings | pass | pass (structure after its allowances in 981cd38) | signoff logic on R06 after global routing |
 | synthesized cells | 114,000 (1.5 x 76,000) | 70,106 at width 13 | R03, 18a8256 |
-| setup at ss after placement | WNS no worse than -0.6 ns | -0.06 ns (TNS -0.11 ns) | R05, f16bfe4 |
-| utilization, aspect | 46%, 1.5:1 | 46.7%, 1.501 | R05, f16bfe4 |
-| scan chains | 8 (7 core_clk, 1 axi_clk) | 8, 281 lockup latches, lengths 1,440 to 1,441 and 230 | R05, f16bfe4 |
-| placement, floorplan, chain and early sign-off checks | pass | pass | R05, f16bfe4 |
-| hold buffers, skew, insertion delay, idle power, IR drop, DRC, LVS | specification | not measured on a routed database yet | |
+| setup at ss after placement | WNS no worse than -0.6 ns | -0.06 ns (TNS -0.11 ns) | R05, 91076f9 |
+| setup at ss after the tree and repair | 0 | -0.246 ns (R06), -0.016 ns (R07) | R06 97a31f8, R07 981cd38 |
+| insertion delay at ss | 3.5 ns | 5.94 ns (R06), 4.26 ns (R07) | clock_report.tcl |
+| skew among ordinary flops at ss | 0.6 ns | 2.18 ns (R06), 0.64 ns (R07) | clock_report.tcl |
+| scheduled offsets | 1.5 ns | none scheduled, macro pins -0.08 to +0.11 ns from the flops' mean | R07, 981cd38 |
+| hold buffers | 8% of standard-cell area | 0.90% (856 buffers) | hold_share.tcl on R06 after global routing |
+| idle standard-cell power | 15% of full load | IDLE_RESULT | idle_power.py on R06 after global routing |
+| scan chains | 8, each returning its pattern | 8 pass, 276 lockup latches | scan_shift_sim.py on R06 after global routing |
+| utilization, aspect | 46%, 1.5:1 | 48.0% on the 2,755 x 1,837 um core of R06, 1.501 | check_floorplan.tcl on R06 |
+| global route overflow | 0 | 0 | R06 |
+| timing with extracted parasitics, IR drop, DRC, LVS, power | specification | not run yet | |
 
 ## State
 
-Closed: the specification (`doc/spec.rst`), the interface description (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model and its eleven cases, the full-size RTL at FFT_WIDTH 13, the self-checking testbench, which passes every run in signoff together with coverage and mutants, and the flow through placement with scan chains, whose placed timing at ss is within 0.06 ns of the period (run R05).
+Closed: the specification (`doc/spec.rst`), the interface description (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model and its cases, the full-size RTL at FFT_WIDTH 13, the self-checking testbench with coverage and mutants in CI, and the flow through placement with scan chains, whose placed timing at ss is within 0.06 ns of the period (run R05). The RTL is frozen at commit 41c027c, and the outline (2,812 x 1,875 um core, 5,369,400 um2 die) follows from R06's routed cell area.
 
-Open: the clock tree with our own hook and skew schedule, routing, GDS, the hand-off views and the full sign-off run. Run R04 reached global routing on the stock tree; its first detailed route is under way. Our own checks for hold-buffer share, idle power and the scan shift simulation have run only on placed or synthesized netlists. Two mutants survive in control logic (the fit sums' reset clear and one term of a clock-gate enable in the line unit), and neither is observable at the ports under the specification. The design is not signed off.
+Open:
+
+- Detailed routing of R06 had not ended when these figures were taken (82 violations after nine passes), so there is no GDS, no hand-off view and no full `signoff run` yet. `make signoff` has not been run to its verdict.
+- The clock tree misses insertion delay and skew (`signoff/pending`). R06 was routed with the tree builder's own tree; our own distribution (R07) brings both close to the limits but was not routed.
+- Two mutants survive in control logic (the fit sums' reset clear and one term of a clock-gate enable in the line unit). Neither is observable at the ports under the specification.
+
+The design is not signed off.
 
 ## Using it
 
