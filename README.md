@@ -19,6 +19,7 @@ Figures from runs R06 and R07 are read on databases before detailed routing, wit
 | mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | signoff mutants, f16bfe4 |
 | no unknown control output after reset | 0 cycles | 0 of 7,898 | four-state simulation, 41c027c |
 | equivalence, structure, crossings | pass | pass (structure after its allowances in 981cd38) | signoff logic on R06 after global routing |
+| every bench run on the synthesized and placed netlists, four starts | pass | 22 of 22 | signoff gatesim on R06 after global routing |
 | synthesized cells | 114,000 (1.5 x 76,000) | 70,106 at width 13 | R03, 18a8256 |
 | setup at ss after placement | WNS no worse than -0.6 ns | -0.06 ns (TNS -0.11 ns) | R05, 91076f9 |
 | setup at ss after the tree and repair | 0 | -0.246 ns (R06), -0.016 ns (R07) | R06 97a31f8, R07 981cd38 |
@@ -26,7 +27,7 @@ Figures from runs R06 and R07 are read on databases before detailed routing, wit
 | skew among ordinary flops at ss | 0.6 ns | 2.18 ns (R06), 0.64 ns (R07) | clock_report.tcl |
 | scheduled offsets | 1.5 ns | none scheduled, macro pins -0.08 to +0.11 ns from the flops' mean | R07, 981cd38 |
 | hold buffers | 8% of standard-cell area | 0.90% (856 buffers) | hold_share.tcl on R06 after global routing |
-| idle standard-cell power | 15% of full load | IDLE_RESULT | idle_power.py on R06 after global routing |
+| idle standard-cell power | 15% of full load | 9.7% (idle 8.97 mW, workload 92.57 mW at tt) | idle_power.py on R06 after global routing |
 | scan chains | 8, each returning its pattern | 8 pass, 276 lockup latches | scan_shift_sim.py on R06 after global routing |
 | utilization, aspect | 46%, 1.5:1 | 48.0% on the 2,755 x 1,837 um core of R06, 1.501 | check_floorplan.tcl on R06 |
 | global route overflow | 0 | 0 | R06 |
