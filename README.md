@@ -39,7 +39,7 @@ Closed: the specification (`doc/spec.rst`), the interface description (`doc/inte
 
 Open:
 
-- Detailed routing of R06 had not ended when these figures were taken (82 violations after nine passes), so there is no GDS, no hand-off view and no full `signoff run` yet. `make signoff` has not been run to its verdict.
+- Detailed routing of R06 reached zero violations after 16 passes (78 minutes at 12 threads), and then two rounds of antenna repair (89 and 2 diodes), each routed again to zero. Its fill, extraction and GDS had not finished when these records were written, so there is no GDS, no hand-off view and no full `signoff run` yet, and `make signoff` has not been run to its verdict. The hand-off script (`flow/handoff.tcl`) has not run.
 - The clock tree misses insertion delay and skew (`signoff/pending`). R06 was routed with the tree builder's own tree; our own distribution (R07) brings both close to the limits but was not routed.
 - Two mutants survive in control logic (the fit sums' reset clear and one term of a clock-gate enable in the line unit). Neither is observable at the ports under the specification.
 
