@@ -2,9 +2,9 @@
 
 Chitina-DCS is the dual-comb spectral-line tracking engine of a gas-analyzer SoC. It windows each 512-sample interferogram frame, transforms it with a 512-point radix-2^3 delay-feedback FFT, measures the magnitude and phase of 256 lines with a pipelined CORDIC, fits a magnitude-weighted phase ramp with forgetting, sends offset and spacing to the comb servo every frame, and accumulates the counter-rotated lines into 32-bit I/Q spectra that software reads over AXI4-Lite. It is one flat sky130hd block, `chitina_dcs`, with seven SRAM macros, three clocks (core_clk 83.33 MHz, axi_clk, scan_clk) and two modes (func, shift).
 
-![Placed layout, cells coloured by unit: window orange-yellow, FFT light blue, line phase green, fit orange, rotate-accumulate pink, host yellow, macros dark grey](doc/layout_placed.png)
+![Routed layout, cells coloured by unit: window orange-yellow, FFT light blue, line phase green, fit orange, rotate-accumulate pink, host yellow, macros dark grey](doc/layout_routed.png)
 
-The picture is run R05 (RTL of commit f16bfe4) after detailed placement, drawn by `scripts/layout_picture.py`. Pins are red.
+The picture is run R06 (frozen RTL of commit 41c027c) after routing and fill, drawn by `scripts/layout_picture.py` (cells only, no wires). Pins are red.
 
 ## Targets and results
 
@@ -23,10 +23,10 @@ Figures from runs R06 and R07 are read on databases before detailed routing, wit
 | synthesized cells | 114,000 (1.5 x 76,000) | 70,106 at width 13 | R03, 18a8256 |
 | setup at ss after placement | WNS no worse than -0.6 ns | -0.06 ns (TNS -0.11 ns) | R05, 91076f9 |
 | setup at ss after the tree and repair | 0 | -0.246 ns (R06), -0.016 ns (R07) | R06 97a31f8, R07 981cd38 |
-| insertion delay at ss | 3.5 ns | 5.94 ns (R06), 4.26 ns (R07) | clock_report.tcl |
-| skew among ordinary flops at ss | 0.6 ns | 2.18 ns (R06), 0.64 ns (R07) | clock_report.tcl |
+| insertion delay at ss | 3.5 ns | 5.55 ns (R06 routed, extracted), 4.26 ns (R07 tree, estimated) | clock_report.tcl |
+| skew among ordinary flops at ss | 0.6 ns | 2.16 ns (R06 routed, extracted), 0.64 ns (R07 tree, estimated) | clock_report.tcl |
 | scheduled offsets | 1.5 ns | none scheduled, macro pins -0.08 to +0.11 ns from the flops' mean | R07, 981cd38 |
-| hold buffers | 8% of standard-cell area | 0.90% (856 buffers) | hold_share.tcl on R06 after global routing |
+| hold buffers | 8% of standard-cell area | 0.90% (856 buffers) | hold_share.tcl on R06 routed |
 | idle standard-cell power | 15% of full load | 9.7% (idle 8.97 mW, workload 92.57 mW at tt) | idle_power.py on R06 after global routing |
 | scan chains | 8, each returning its pattern | 8 pass, 276 lockup latches | scan_shift_sim.py on R06 after global routing |
 | utilization, aspect | 46%, 1.5:1 | 48.0% on the 2,755 x 1,837 um core of R06, 1.501 | check_floorplan.tcl on R06 |
@@ -39,7 +39,7 @@ Closed: the specification (`doc/spec.rst`), the interface description (`doc/inte
 
 Open:
 
-- Detailed routing of R06 reached zero violations after 16 passes (78 minutes at 12 threads), and then two rounds of antenna repair (89 and 2 diodes), each routed again to zero. Its fill, extraction and GDS had not finished when these records were written, so there is no GDS, no hand-off view and no full `signoff run` yet, and `make signoff` has not been run to its verdict. The hand-off script (`flow/handoff.tcl`) has not run.
+- R06 reached GDS: detailed routing to zero violations after 16 passes (78 minutes at 12 threads), two rounds of antenna repair (89 and 2 diodes) each routed again to zero, fill, extraction and the GDS merge, 2 hours 46 minutes from synthesis. The sign-off command's timing, layout and deck groups were started on it but had not reached a verdict at landing, so the design has no full `signoff run` yet, `make signoff` has not been run to its verdict, and `runs/signoff.csv` does not exist. The hand-off script (`flow/handoff.tcl`) has not run.
 - The clock tree misses insertion delay and skew (`signoff/pending`). R06 was routed with the tree builder's own tree; our own distribution (R07) brings both close to the limits but was not routed.
 - Two mutants survive in control logic (the fit sums' reset clear and one term of a clock-gate enable in the line unit). Neither is observable at the ports under the specification.
 
