@@ -32,19 +32,27 @@ Detailed routing took the violations from 42,184 after the first pass to 111 aft
     [INFO GRT-0012] Found 64 antenna violations.
     [INFO GRT-0015] Inserted 89 diodes.
 
-The antenna check after routing still found 64 nets over the limit, in spite of the 30% margin at global routing, so the flow's own repair added 89 diodes and routed again to zero violations, then 2 more diodes in a second round. R06's fill, extraction and GDS were still running when this record was written, so none of the sign-off checks that need the routed layout (timing with extracted parasitics, routing, antennas, grid, IR drop, power, DRC, LVS) has run on it.
+The antenna check after routing still found 64 nets over the limit, in spite of the 30% margin at global routing, so the flow's own repair added 89 diodes and routed again to zero violations, then 2 more diodes in a second round. Fill, extraction and the GDS merge followed, 2 hours 46 minutes after synthesis started. On the routed database, signoff's timing group read::
 
-Checks run on R06's database after global routing (its netlist equals the routed one apart from the 91 diodes added later):
+    fail setup/func/ss_100C_1v60: -1.2026 ns (at least 0), u_fit/u_adder/u_save/q[15]$_DFF_P_/Q to u_fit/spread_negative$_DFFE_PP_/D; 117 of 21338 endpoints miss, by 51.39 ns in all
+    fail slew/func/ss_100C_1v60: 8587 pins over; worst ANTENNA_2027/DIODE 7.073 ns (at most 0.5), u_fit/u_sum_wp/g_bank[0].u_gate/u_cell/GATE 7.073 ns (at most 0.5)
+    fail port_skew/func/ss_100C_1v60/core_clk: 1.1342 ns (at most 0.5), u_rotacc/u_accum_q/addr0_q[3]$_DFF_P_/CLK at 3.673, mean 4.808; 13 of 79 port registers over
+    fail slew/func/tt_025C_1v80: 411.79 ps (at most 150), scan_lockup_6_1431/GATE_N; 104 of 10595 pins over
+    figures: period_ns=12 setup_slack_ns=-1.2026 hold_slack_ns=0.077852
+
+Hold passes at every corner. The setup and slew misses sit on nets that antenna repair and routing loaded after the last repair, since the flow skips repair after global routing; they call for the ECO stage on the routed database. The port-skew and clock-slew misses belong to the stock tree. Antennas, placement and grid passed; routing, power, IR drop, DRC and LVS had not reached a verdict when this record was written.
+
+Our own checks, and the signoff groups run on R06's database after global routing (its netlist equals the routed one apart from the 91 diodes added later):
 
 =================================== ================================================================
 check                               result
 =================================== ================================================================
 signoff function                    pass, gatesim 22 of 22 on the synthesized and R06 netlists
 signoff logic                       pass, structure after the allowances of commit 981cd38
-scan_shift_sim.py                   pass, all 8 chains return their 1,548-bit pattern
-hold_share.tcl                      pass, 856 hold buffers, 0.90% of standard-cell area
+scan_shift_sim.py (routed netlist)  pass, all 8 chains return their 1,548-bit pattern
+hold_share.tcl (routed)             pass, 856 hold buffers, 0.90% of standard-cell area
 idle_power.py                       pass, idle 8.97 mW, workload 92.57 mW, 9.7% (estimated RC)
-check_chains.tcl                    pass
-check_floorplan.tcl                 pass, utilization 48.0% on the 2,755 x 1,837 um core
-clock_report.tcl                    fail, insertion 5.94 ns, skew 2.18 ns (estimated RC)
+check_chains.tcl (routed)           pass
+check_floorplan.tcl (routed)        pass, utilization 48.0% on the 2,755 x 1,837 um core
+clock_report.tcl (routed, SPEF)     fail, insertion 5.55 ns, skew 2.16 ns
 =================================== ================================================================
