@@ -40,7 +40,7 @@ The antenna check after routing still found 64 nets over the limit, in spite of 
     fail slew/func/tt_025C_1v80: 411.79 ps (at most 150), scan_lockup_6_1431/GATE_N; 104 of 10595 pins over
     figures: period_ns=12 setup_slack_ns=-1.2026 hold_slack_ns=0.077852
 
-Hold passes at every corner. The setup and slew misses sit on nets that antenna repair and routing loaded after the last repair, since the flow skips repair after global routing; they call for the ECO stage on the routed database. The port-skew and clock-slew misses belong to the stock tree. Antennas, placement and grid passed; routing, power, IR drop, DRC and LVS had not reached a verdict when this record was written.
+Hold passes at every corner. The setup and slew misses sit on nets that antenna repair and routing loaded after the last repair, since the flow skips repair after global routing; they call for the ECO stage on the routed database. The port-skew and clock-slew misses belong to the stock tree. Antennas, placement, grid, routing, macros and power passed; IR drop, DRC and LVS had not reached a verdict when this record was written. Our idle-power script on the routed netlist with its extracted SPEF read idle 11.57 mW against 101.16 mW for the workload, 11.4%, within the 15% limit.
 
 Our own checks, and the signoff groups run on R06's database after global routing (its netlist equals the routed one apart from the 91 diodes added later):
 

@@ -27,7 +27,7 @@ Figures from runs R06 and R07 are read on databases before detailed routing, wit
 | skew among ordinary flops at ss | 0.6 ns | 2.16 ns (R06 routed, extracted), 0.64 ns (R07 tree, estimated) | clock_report.tcl |
 | scheduled offsets | 1.5 ns | none scheduled, macro pins -0.08 to +0.11 ns from the flops' mean | R07, 981cd38 |
 | hold buffers | 8% of standard-cell area | 0.90% (856 buffers) | hold_share.tcl on R06 routed |
-| idle standard-cell power | 15% of full load | 9.7% (idle 8.97 mW, workload 92.57 mW at tt) | idle_power.py on R06 after global routing |
+| idle standard-cell power | 15% of full load | 11.4% (idle 11.57 mW, workload 101.16 mW at tt) | idle_power.py on R06 routed, extracted |
 | scan chains | 8, each returning its pattern | 8 pass, 276 lockup latches | scan_shift_sim.py on R06 routed |
 | utilization, aspect | 46%, 1.5:1 | 48.0% on the 2,755 x 1,837 um core of R06, 1.501 | check_floorplan.tcl on R06 |
 | global route overflow | 0 | 0 | R06 |
@@ -35,8 +35,8 @@ Figures from runs R06 and R07 are read on databases before detailed routing, wit
 | hold at ss and ff, extracted (signoff slack) | 0 | +0.078 ns | signoff timing on R06 |
 | slew and capacitance (signoff electrical) | Liberty and 0.5 ns | 8,587 slew and 19 capacitance misses at ss | signoff timing on R06 |
 | clock checks (signoff clocks) | port registers within 0.5 ns, pin slew 150 ps | 1.13 ns, 412 ps | signoff timing on R06 |
-| antennas, placement, grid | pass | pass | signoff layout on R06 |
-| routing, IR drop, power, DRC, LVS | specification | running at landing, no verdict | signoff layout and decks on R06 |
+| antennas, placement, grid, routing, macros, power | pass | pass | signoff layout on R06 |
+| IR drop, DRC, LVS | specification | running at landing, no verdict | signoff layout and decks on R06 |
 
 ## State
 
@@ -44,7 +44,7 @@ Closed: the specification (`doc/spec.rst`), the interface description (`doc/inte
 
 Open:
 
-- R06 reached GDS: detailed routing to zero violations after 16 passes (78 minutes at 12 threads), two rounds of antenna repair (89 and 2 diodes) each routed again to zero, fill, extraction and the GDS merge, 2 hours 46 minutes from synthesis. On it the sign-off command's timing group failed on setup, slew, capacitance and clock checks (all in `signoff/pending`), antennas, placement and grid passed, and the rest of the layout group and the deck group had not reached a verdict at landing, so the design has no full `signoff run` yet, `make signoff` has not been run to its verdict, and `runs/signoff.csv` does not exist. The hand-off script (`flow/handoff.tcl`) has not run.
+- R06 reached GDS: detailed routing to zero violations after 16 passes (78 minutes at 12 threads), two rounds of antenna repair (89 and 2 diodes) each routed again to zero, fill, extraction and the GDS merge, 2 hours 46 minutes from synthesis. On it the sign-off command's timing group failed on setup, slew, capacitance and clock checks (all in `signoff/pending`), antennas, placement, grid, routing, macros and power passed, and IR drop and the deck group (DRC, LVS) had not reached a verdict at landing, so the design has no full `signoff run` yet, `make signoff` has not been run to its verdict, and `runs/signoff.csv` does not exist. The hand-off script (`flow/handoff.tcl`) has not run.
 - Timing on R06's extracted parasitics misses setup by 1.20 ns at ss (117 endpoints, mostly the fit's sign test after its 97-bit add), and slew and capacitance limits on nets that the antenna diodes and routed wires loaded after the last repair. The ECO stage on the routed database that should mend them is not written yet.
 - The clock tree misses insertion delay and skew (`signoff/pending`). R06 was routed with the tree builder's own tree; our own distribution (R07) brings both close to the limits but was not routed.
 - Two mutants survive in control logic (the fit sums' reset clear and one term of a clock-gate enable in the line unit). Neither is observable at the ports under the specification.
