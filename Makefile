@@ -53,8 +53,12 @@ own-checks:
 	$(MAKE) -k check-floorplan CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/6_final.odb check-chains CHECK_CHAINS_ODB=$(FLOW_RESULTS)/6_final.odb \
 	    scan-shift clock-report hold-share idle-power four-state
 
-signoff: finish handoff
+# The hand-off views, sign-off and own checks all run even when one of them fails.
+SIGNOFF_THREADS ?= 8
+
+signoff: finish
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --record || status=1; \
+	$(MAKE) handoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
