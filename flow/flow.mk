@@ -9,9 +9,12 @@ FLOW_RTL ?= $(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv))
 FLOW_WORK = $(abspath $(FLOW_BUILD))
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/chitina_dcs/base
 FLOW_VIEWS = $(FLOW_WORK)/views
+# The platform sets RCX_RULES to its own pattern file after reading config.mk, so the kit's extraction
+# rules, which sign-off uses, are given on the command line.
+EXTRACTION_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_MK_DIR)/config.mk \
     WORK_HOME=$(FLOW_WORK) MACRO_VIEWS=$(FLOW_VIEWS) NUM_CORES=$(FLOW_THREADS) FFT_WIDTH=$(FFT_WIDTH) \
-    VERILOG_FILES="$(abspath $(FLOW_RTL))"
+    VERILOG_FILES="$(abspath $(FLOW_RTL))" RCX_RULES=$(EXTRACTION_RULES)
 
 # Each stage keeps its settings in a file that changes only with their content: those given on the
 # command line, and a checksum of the stage's sections of config.mk.

@@ -5,11 +5,12 @@ related_clocks = [["core_clk", "axi_clk"]]
 
 [vars]
 flow = "build/flow"                # the flow's WORK_HOME, FLOW_BUILD in flow/flow.mk
+variant = "base"                   # the flow variant of the routed database
 
 [files]
 synth = "$flow/results/sky130hd/chitina_dcs/base/1_2_yosys.v"
-odb = "$flow/results/sky130hd/chitina_dcs/base/6_final.odb"
-gds = "$flow/results/sky130hd/chitina_dcs/base/6_final.gds"
+odb = "$flow/results/sky130hd/chitina_dcs/$variant/6_final.odb"
+gds = "$flow/results/sky130hd/chitina_dcs/$variant/6_final.gds"
 
 [timing]
 max_slew_ns = 0.5                # set_max_transition in both SDCs
