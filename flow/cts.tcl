@@ -5,8 +5,15 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tree_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set group_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
-set leaf_nets {}
+set gate_nets {}
+
+# Estimated clock wire (met3) and clkbuf_16 input, in fF per dbu and fF.
+set ::wire_cap [expr {0.215 / $dbu}]
+set ::buffer_cap 7.5
+set ::gate_cap 3.5
+set ::region_size [expr {[info exists ::env(CLOCK_REGION_SIZE)] ? $::env(CLOCK_REGION_SIZE) : 8}]
+set ::trunk_size [expr {[info exists ::env(CLOCK_TRUNK_SIZE)] ? $::env(CLOCK_TRUNK_SIZE) : 6}]
+set ::load_limit [expr {[info exists ::env(CLOCK_LOAD_LIMIT)] ? $::env(CLOCK_LOAD_LIMIT) : 280.0}]
 
 proc centroid {iterms} {
     set x_sum 0.0
@@ -38,39 +45,65 @@ proc tree_buffer {master name x y loads} {
     return [$buffer findITerm A]
 }
 
-# Four groups of equal size, split by x and then by y within each half.
-proc quarters {iterms} {
-    set by_x [lsort -integer -command {apply {{a b} {
-        expr {[lindex [centroid [list $a]] 0] - [lindex [centroid [list $b]] 0]}
-    }}} $iterms]
-    set half [expr {[llength $by_x] / 2}]
-    set groups {}
-    foreach side [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]] {
-        set by_y [lsort -integer -command {apply {{a b} {
-            expr {[lindex [centroid [list $a]] 1] - [lindex [centroid [list $b]] 1]}
-        }}} $side]
-        set quarter [expr {[llength $by_y] / 2}]
-        lappend groups [lrange $by_y 0 [expr {$quarter - 1}]] [lrange $by_y $quarter end]
+# Wire length in dbu of a rectilinear spanning tree over points {x y}, a little above the Steiner tree the estimate uses.
+proc spanning_length {points} {
+    set reached [list [lindex $points 0]]
+    set pending [lrange $points 1 end]
+    set length 0
+    while {[llength $pending]} {
+        set best inf
+        set best_index 0
+        set index 0
+        foreach point $pending {
+            foreach other $reached {
+                set distance [expr {abs([lindex $point 0] - [lindex $other 0]) + abs([lindex $point 1] - [lindex $other 1])}]
+                if {$distance < $best} {
+                    set best $distance
+                    set best_index $index
+                }
+            }
+            incr index
+        }
+        lappend reached [lindex $pending $best_index]
+        set pending [lreplace $pending $best_index $best_index]
+        set length [expr {$length + $best}]
     }
-    return [lmap group $groups {expr {[llength $group] ? $group : [continue]}}]
+    return $length
 }
 
-# The distribution below one point, as the input pins of the buffers that sit there. Up to four times
-# leaf_loads sinks get one leaf buffer in the middle of each quarter. Larger sets get four buffers at
-# their own middle, each driving the wire to the distribution of one quarter.
-proc distribute {master name iterms leaf_loads} {
-    set inputs {}
-    set index 0
-    foreach group [quarters $iterms] {
-        if {[llength $iterms] <= 4 * $leaf_loads} {
-            lappend inputs [tree_buffer $master ${name}_$index {*}[centroid $group] $group]
-        } else {
-            set below [distribute $master ${name}_$index $group $leaf_loads]
-            lappend inputs [tree_buffer $master ${name}_$index {*}[centroid $iterms] $below]
-        }
-        incr index
+# Items are {x y payload}. Two halves of equal count, split across the longer side of their box.
+proc halves {items} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+proc span {items} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Halves again until each cluster has at most size items within the given span.
+proc clusters {items size {limit inf}} {
+    if {![llength $items]} {
+        return {}
     }
-    return $inputs
+    if {[llength $items] <= $size && ([llength $items] == 1 || [span $items] <= $limit)} {
+        return [list $items]
+    }
+    lassign [halves $items] first second
+    return [concat [clusters $first $size $limit] [clusters $second $size $limit]]
+}
+
+proc middle {items} {
+    set count [llength $items]
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / double($count))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $items {lindex $item 1}]] / double($count))}]
+    return [list $x $y]
 }
 
 # CLOCK MUXES
@@ -93,48 +126,127 @@ foreach inst [$block getInsts] {
         }
     }
     $inst setLocation {*}[centroid $loads]
-    lappend leaf_nets [[[$inst findITerm GCLK] getNet] getName]
+    lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
 }
 
 foreach {mux clock} {u_core_clock_mux/u_cell core u_axi_clock_mux/u_cell axi} {
     set root [[[$block findInst $mux] findITerm X] getNet]
-    set gates {}
+    lassign [[$block findInst $mux] getLocation] mux_x mux_y
+    set loads {}
     set tiles {}
     foreach iterm [$root getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
+        lassign [centroid [list $iterm]] x y
         if {[string match sky130_fd_sc_hd__sdlclkp_* [[[$iterm getInst] getMaster] getName]]} {
-            lappend gates $iterm
+            lappend loads [list $x $y $iterm]
             continue
         }
-        lassign [centroid [list $iterm]] x y
-        dict lappend tiles "[expr {$x / (150 * $dbu)}]_[expr {$y / (150 * $dbu)}]" $iterm
+        dict lappend tiles "[expr {$x / (100 * $dbu)}]_[expr {$y / (100 * $dbu)}]" [list $x $y $iterm]
     }
 
     # UNGATED GROUPS
-    # Ungated registers and macro clock pins are gathered by 150 um tiles into groups of at most 32,
-    # each behind a clkbuf_2 that stands level with a clock gate, so every sink sees the same stages.
-    dict for {key iterms} $tiles {
-        for {set first 0} {$first < [llength $iterms]} {incr first 32} {
-            set group [lrange $iterms $first [expr {$first + 31}]]
-            set name ${clock}_group_${key}_[expr {$first / 32}]
-            lappend gates [tree_buffer $group_master $name {*}[centroid $group] $group]
-            lappend leaf_nets ${name}_clk
+    # Ungated registers and macro clock pins are gathered by 100 um tiles into groups of at most 16, each
+    # driven by one clkbuf_16. The group is a single level, so it stands about 0.6 ns ahead of a gate's
+    # branch and is brought level by the sink balance after the tree.
+    dict for {key members} $tiles {
+        set part 0
+        foreach group [clusters $members 16] {
+            set name ${clock}_group_${key}_$part
+            set sinks [lmap member $group {lindex $member 2}]
+            lassign [centroid $sinks] x y
+            lappend loads [list $x $y [tree_buffer $tree_master $name $x $y $sinks]]
+            incr part
         }
     }
-
-    # DISTRIBUTION
-    # Four-way levels of clkbuf_16 from a trunk buffer beside the mux down to leaf buffers that
-    # drive at most eight gates or groups each.
-    foreach iterm $gates {
-        $iterm disconnect
+    foreach load $loads {
+        [lindex $load 2] disconnect
     }
-    set top [distribute $tree_master ${clock}_clock_tree $gates 8]
-    lassign [[$block findInst $mux] getLocation] x y
-    [tree_buffer $tree_master ${clock}_clock_trunk $x $y $top] connect $root
-    utl::info FLW 940 "Clock tree $clock: [llength $gates] gates and groups below the distribution."
+
+    # BRANCHES
+    # Gates and groups are clustered by at most 8 within 350 um. Each cluster gets one branch buffer,
+    # which drives the wire from its region's stack to the cluster and the cluster itself.
+    set branches {}
+    foreach cluster [clusters $loads 8 [expr {350 * $dbu}]] {
+        set points [lmap member $cluster {lrange $member 0 1}]
+        set cap [expr {[llength $cluster] * $::gate_cap}]
+        lappend branches [list {*}[middle $cluster] [list $points $cap [lmap member $cluster {lindex $member 2}]]]
+    }
+
+    # REGIONS
+    # Branches are grouped by at most 8 into regions. A region buffer beside the mux drives one wire to
+    # a stack of the region's branch buffers. The stack stands on the line from the mux to the region's
+    # middle, where the region wire and the longest branch load the buffers least. A region wire heavier
+    # than 280 fF gets relay buffers evenly along it, and a branch stays under it too, since at ss a
+    # clkbuf_16 passes 0.4 ns of slew there and routing adds to the estimate.
+    set region_inputs {}
+    set direct_inputs {}
+    set region 0
+    foreach members [clusters $branches $::region_size] {
+        lassign [middle $members] center_x center_y
+        set best inf
+        for {set step 0} {$step <= 40} {incr step} {
+            set fraction [expr {$step / 40.0}]
+            set stack_x [expr {round($mux_x + $fraction * ($center_x - $mux_x))}]
+            set stack_y [expr {round($mux_y + $fraction * ($center_y - $mux_y))}]
+            set region_load [expr {(abs($stack_x - $mux_x) + abs($stack_y - $mux_y)) * $::wire_cap + [llength $members] * $::buffer_cap}]
+            set hops [expr {int(ceil($region_load / $::load_limit))}]
+            set branch_load 0
+            foreach member $members {
+                lassign [lindex $member 2] points cap
+                set load [expr {[spanning_length [list [list $stack_x $stack_y] {*}$points]] * $::wire_cap + $cap}]
+                set branch_load [expr {max($branch_load, $load)}]
+            }
+            # Each hop costs a buffer's 0.24 ns, and each pF about 1.3 ns with the slew it passes on.
+            set cost [expr {0.24 * $hops + 0.0013 * ($region_load + $branch_load) + ($branch_load > $::load_limit ? 1 : 0)}]
+            if {$cost < $best} {
+                set best $cost
+                set x $stack_x
+                set y $stack_y
+                set region_hops $hops
+                set region_branch_load $branch_load
+            }
+        }
+        set inputs {}
+        set branch 0
+        foreach member $members {
+            lappend inputs [tree_buffer $tree_master ${clock}_clock_branch_${region}_$branch $x $y [lindex $member 2 2]]
+            incr branch
+        }
+        for {set hop [expr {$region_hops - 1}]} {$hop > 0} {incr hop -1} {
+            set fraction [expr {double($hop) / $region_hops}]
+            set inputs [list [tree_buffer $tree_master ${clock}_clock_relay_${region}_$hop \
+                [expr {round($mux_x + $fraction * ($x - $mux_x))}] [expr {round($mux_y + $fraction * ($y - $mux_y))}] $inputs]]
+        }
+        set input [tree_buffer $tree_master ${clock}_clock_region_$region $mux_x $mux_y $inputs]
+        if {$region_hops > 1} {
+            lappend direct_inputs $input
+        } else {
+            lappend region_inputs $input
+        }
+        utl::info FLW 946 [format "Clock tree %s region %d: %d branches at (%.0f, %.0f), %d hops, largest branch %.0f fF." \
+            $clock $region [llength $members] [expr {$x / $dbu}] [expr {$y / $dbu}] $region_hops $region_branch_load]
+        incr region
+    }
+
+    # TRUNKS
+    # Regions with relays hang on the mux directly, since they carry the longest paths. The others share
+    # trunk buffers beside the mux by four, which keeps the mux at about 0.55 ns.
+    set trunk 0
+    if {$::trunk_size <= 1} {
+        set direct_inputs [concat $direct_inputs $region_inputs]
+        set region_inputs {}
+    }
+    foreach members [clusters [lmap input $region_inputs {list 0 0 $input}] $::trunk_size] {
+        lappend direct_inputs [tree_buffer $tree_master ${clock}_clock_trunk_$trunk $mux_x $mux_y [lmap member $members {lindex $member 2}]]
+        incr trunk
+    }
+    foreach input $direct_inputs {
+        $input connect $root
+    }
+    utl::info FLW 940 "Clock tree $clock: [llength $loads] gates and groups, [llength $branches] branches, $region regions, $trunk trunks."
 }
 
-# The tree builder takes only the nets below the gates and groups, since the levels above them are built here.
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $leaf_nets]}"
+# The tree builder takes only the nets below the gates, since the levels above them and the ungated groups are built here.
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $gate_nets]}"

@@ -26,8 +26,9 @@ if {[llength $skew_schedule]} {
 
 # LEAF SPLIT
 # A bank enable can span units, so some leaf buffers drive registers up to 2 mm apart and their clock pins
-# exceed 150 ps of slew at typical. A leaf net wider than 200 um is split across its longer side, and each
-# half gets its own copy of the buffer in its middle, so both halves keep the same number of stages.
+# exceed 150 ps of slew at typical. A leaf net wider than 150 um or with more than 14 sinks is split across
+# its longer side, and each half gets its own copy of the buffer in its middle, so both halves keep the
+# same number of stages. Lockup latches count as sinks, since each hangs on its launching flop's leaf.
 set splits 0
 for {set round 0} {$round < 4} {incr round} {
     set wide {}
@@ -42,13 +43,13 @@ for {set round 0} {$round < 4} {incr round} {
         }
         set sinks 1
         foreach iterm $loads {
-            if {![regexp {sky130_fd_sc_hd__s?e?df|sky130_sram_} [[[$iterm getInst] getMaster] getName]]} {
+            if {![regexp {sky130_fd_sc_hd__(s?e?df|dlxtn)|sky130_sram_} [[[$iterm getInst] getMaster] getName]]} {
                 set sinks 0
                 break
             }
         }
         set box [$net getTermBBox]
-        if {$sinks && [$box dx] + [$box dy] > 200 * [$block getDbUnitsPerMicron]} {
+        if {$sinks && ([$box dx] + [$box dy] > 150 * [$block getDbUnitsPerMicron] || [llength $loads] > 14)} {
             lappend wide [list $driver $loads [expr {[$box dx] > [$box dy] ? 0 : 1}]]
         }
     }
@@ -90,15 +91,55 @@ for {set round 0} {$round < 4} {incr round} {
         incr splits
     }
 }
+
+# ROOT SPLIT
+# Splitting the leaves of a wide bank doubles the load on the tree builder's root buffer beside the gate, and on
+# the widest banks its slew passed 0.6 ns. A root with more than 8 leaves gets a copy in the same place, and
+# each drives the leaves on one side of the bank, so the gate sees one more input and every sink the same stages.
+set root_splits 0
+set wide {}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_0_* [$inst getName]]} {
+        lappend wide $inst
+    }
+}
+while {[llength $wide]} {
+    set wide [lassign $wide inst]
+    set net [[$inst findITerm X] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] <= 8} {
+        continue
+    }
+    set box [$net getTermBBox]
+    set axis [expr {[$box dx] > [$box dy] ? 0 : 1}]
+    set loads [lsort -integer -command [list apply {{axis a b} {
+        expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+    }} $axis] $loads]
+    set name [$inst getName]_split_$root_splits
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_clk]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm X] connect $copy_net
+    foreach iterm [lrange $loads [expr {[llength $loads] / 2}] end] {
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    $copy setLocation {*}[$inst getLocation]
+    $copy setPlacementStatus PLACED
+    lappend wide $inst $copy
+    incr root_splits
+}
 global_connect
 estimate_parasitics -placement
-utl::info FLW 945 "Leaf split: $splits clock buffers added."
+utl::info FLW 945 "Leaf split: $splits clock buffers added, $root_splits root buffers split."
 
 # SINK BALANCE
 # Each register or macro clock pin hangs from one clock gate or ungated group, and sinks under one of them arrive
-# within a few picoseconds of each other. A gate or group more than 0.15 ns behind the 90th percentile of
-# both clocks is first moved up one level of the distribution. Every one more than 0.15 ns ahead then gets
-# clkbuf_2 cells ahead of its clock pin, counted at 0.25 ns each, in up to six rounds.
+# within a few picoseconds of each other. The target is the 95th percentile of both clocks, near the far gates
+# that set it. A gate or group more than 0.15 ns behind it is first moved up one level of the distribution.
+# Early ones then get clkbuf_2 cells, counted at 0.25 ns each: first ahead of each branch buffer, as many as
+# its latest gate or group allows, then ahead of each gate or group still more than 0.15 ns early.
 proc gate_means {} {
     set sums {}
     foreach pin [all_registers -clock_pins] {
@@ -129,9 +170,23 @@ proc gate_gaps {target} {
     return $gaps
 }
 
+proc pad {input count name} {
+    set location [lmap value [[$input getInst] getLocation] {expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}}]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins [$input getName]] \
+            -location $location -buffer_name $name -net_name ${name}_clk
+    }
+}
+
 # Both trees take one target, since paths between them are timed as synchronous.
 set arrivals [lsort -real [lmap pin [all_registers -clock_pins] {get_property $pin arrival_max_rise}]]
-set target [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]]
+set target [lindex $arrivals [expr {int(0.95 * [llength $arrivals])}]]
+set shares {}
+foreach share {0 0.1 0.5 0.9 0.95} {
+    lappend shares [format %.3f [lindex $arrivals [expr {int($share * [llength $arrivals])}]]]
+}
+lappend shares [format %.3f [lindex $arrivals end]]
+utl::info FLW 947 "Sink arrivals before balance: [join $shares {, }] ns at 0, 10, 50, 90, 95 and 100%."
 
 set hoisted 0
 foreach gap [gate_gaps $target] {
@@ -146,6 +201,29 @@ foreach gap [gate_gaps $target] {
 }
 estimate_parasitics -placement
 
+# BRANCH PADS
+set latest {}
+foreach gap [gate_gaps $target] {
+    lassign $gap input lateness
+    set driver [[[$input getNet] getFirstOutput] getInst]
+    if {[regexp {^(core|axi)_clock_branch_} [$driver getName]]} {
+        set branch [$driver findITerm A]
+        if {![dict exists $latest $branch] || $lateness > [dict get $latest $branch]} {
+            dict set latest $branch $lateness
+        }
+    }
+}
+set branch_pads 0
+dict for {branch lateness} $latest {
+    set count [expr {int((-$lateness - 0.05) / 0.25)}]
+    if {$count > 0} {
+        pad $branch $count branch_pad
+        incr branch_pads $count
+    }
+}
+estimate_parasitics -placement
+
+# GATE PADS
 set pads 0
 for {set round 0} {$round < 6} {incr round} {
     set early {}
@@ -159,18 +237,13 @@ for {set round 0} {$round < 6} {incr round} {
         break
     }
     foreach item $early {
-        lassign $item input count
-        set location [lmap value [[$input getInst] getLocation] {expr {double($value) / [$block getDbUnitsPerMicron]}}]
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins [$input getName]] \
-                -location $location -buffer_name clock_pad -net_name clock_pad_clk
-        }
-        incr pads $count
+        pad {*}$item clock_pad
+        incr pads [lindex $item 1]
     }
     estimate_parasitics -placement
 }
-utl::info FLW 944 [format "Sink balance: %d gates or groups moved up, %d clkbuf_2 added, target %.3f ns." \
-    $hoisted $pads $target]
+utl::info FLW 944 [format "Sink balance: %d gates or groups moved up, %d clkbuf_2 ahead of branches, %d ahead of gates and groups, target %.3f ns." \
+    $hoisted $branch_pads $pads $target]
 
 # TREE BALANCE
 # axi_clk has a small tree, so clock buffers go in at its root until its mean matches core_clk's

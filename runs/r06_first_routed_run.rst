@@ -56,3 +56,5 @@ check_chains.tcl (routed)           pass
 check_floorplan.tcl (routed)        pass, utilization 48.0% on the 2,755 x 1,837 um core
 clock_report.tcl (routed, SPEF)     fail, insertion 5.55 ns, skew 2.16 ns
 =================================== ================================================================
+
+A later deck run on R06's GDS (`signoff run --only decks`, three cores) passed DRC (3 of 3 items in 3,354 s, density not checked) and LVS (11 of 11 items in 1,647 s), with the SRAMs as the kit's black boxes. The hand-off script ran on R06's final database for the typical and fast corners (two minutes each) and wrote the abstract LEF, netlist, Liberty models, SPEF and SDCs. Its first run showed that the platform's configuration replaces RCX_RULES after config.mk is read, so the flow's own extraction had used the platform's pattern file; the kit's rules are now given on the ORFS command line.

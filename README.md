@@ -36,7 +36,8 @@ Figures from runs R06 and R07 are read on databases before detailed routing, wit
 | slew and capacitance (signoff electrical) | Liberty and 0.5 ns | 8,587 slew and 19 capacitance misses at ss | signoff timing on R06 |
 | clock checks (signoff clocks) | port registers within 0.5 ns, pin slew 150 ps | 1.13 ns, 412 ps | signoff timing on R06 |
 | antennas, placement, grid, routing, macros, power | pass | pass | signoff layout on R06 |
-| IR drop, DRC, LVS | specification | running at landing, no verdict | signoff layout and decks on R06 |
+| DRC, LVS (signoff decks) | pass | pass (DRC 56 minutes, LVS 27 minutes; SRAMs are the kit's black boxes, density not checked) | signoff decks on R06 |
+| IR drop | specification | no verdict (the run stopped before its VSS analysis ended) | signoff layout on R06 |
 
 ## State
 
