@@ -1,7 +1,7 @@
 PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG := signoff/chitina_dcs.toml
 
-.PHONY: ci model-check cases cases-check signoff-function early signoff own-checks check-chains scan-shift clock-report
+.PHONY: ci model-check cases cases-check signoff-function early signoff own-checks check-chains scan-shift clock-report path-excerpts
 
 include flow/flow.mk
 CHECKS_RESULTS = $(FLOW_RESULTS)
@@ -46,6 +46,14 @@ scan-shift:
 clock-report:
 	CLOCK_REPORT_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef CLOCK_REPORT_VIEWS=$(FLOW_VIEWS) \
 	    openroad -no_init -no_splash -exit scripts/clock_report.tcl
+
+# WORST PATHS
+# Excerpts of the worst setup and hold paths of each mode and corner from the last full sign-off run.
+PATHS_TITLE ?= Worst paths
+PATHS_OUT ?= build/worst_paths.rst
+
+path-excerpts:
+	$(PYTHON) scripts/path_excerpts.py --timing build/signoff/chitina_dcs/timing --title "$(PATHS_TITLE)" --out $(PATHS_OUT)
 
 # FULL SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if any of them did.
