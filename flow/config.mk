@@ -72,7 +72,7 @@ export ENABLE_DPO = 0
 export HOLD_SLACK_MARGIN = 0.15
 
 # CLOCK TREE
-# The hook builds the levels above the clock gates and adds their nets here as -clk_nets.
+# The hook builds the distribution down to the gates and the ungated groups, and adds the gates' nets here as -clk_nets.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay -dont_use_dummy_load \
     -buf_list "sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16"

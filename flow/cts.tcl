@@ -7,13 +7,11 @@ set dbu [$block getDbUnitsPerMicron]
 set tree_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set gate_nets {}
 
-# Estimated clock wire (met3) and clkbuf_16 input, in fF per dbu and fF.
+# Estimated clock wire (met3) in fF per dbu, a clkbuf_16 input and an average gate or group on a branch, in fF.
 set ::wire_cap [expr {0.215 / $dbu}]
 set ::buffer_cap 7.5
 set ::gate_cap 3.5
-set ::region_size [expr {[info exists ::env(CLOCK_REGION_SIZE)] ? $::env(CLOCK_REGION_SIZE) : 8}]
-set ::trunk_size [expr {[info exists ::env(CLOCK_TRUNK_SIZE)] ? $::env(CLOCK_TRUNK_SIZE) : 6}]
-set ::load_limit [expr {[info exists ::env(CLOCK_LOAD_LIMIT)] ? $::env(CLOCK_LOAD_LIMIT) : 280.0}]
+set ::load_limit 280.0
 
 proc centroid {iterms} {
     set x_sum 0.0
@@ -107,18 +105,26 @@ proc middle {items} {
 }
 
 # CLOCK MUXES
-# The tree builder moves each root driver to the middle of its sinks, which leaves the clock port
-# with a millimetre of unbuffered wire. The muxes are held where placement put them, below the clock pins.
+# The core mux drives about ten trunk, region and express buffers beside it. As the mux2_4 that the clock_mux
+# wrapper instantiates, it took 0.59 ns at ss and passed 0.37 ns of slew to them. As mux2_8 it takes 0.49 ns, and
+# the median sink comes 0.16 ns earlier. The tree builder takes only the gates' nets, so the muxes stay below the
+# clock pins, and legalizing moves them a few sites.
+set mux_master [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
 foreach name {u_core_clock_mux/u_cell u_axi_clock_mux/u_cell} {
-    [$block findInst $name] setPlacementStatus FIRM
+    set mux [$block findInst $name]
+    $mux swapMaster $mux_master
+    $mux setPlacementStatus PLACED
 }
 
 # CLOCK GATES
-# Each gate moves to the middle of its registers, so that the branch below it starts short.
+# Each gate moves to the middle of its registers, so that the branch below it starts short. The clock_gate wrapper
+# instantiates sdlclkp_2, which takes 0.5 ns at ss once the root buffers of a wide bank are split, so all take sdlclkp_4.
+set gate_master [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
 foreach inst [$block getInsts] {
     if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
         continue
     }
+    $inst swapMaster $gate_master
     set loads {}
     foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
         if {[$iterm isInputSignal]} {
@@ -183,7 +189,7 @@ foreach {mux clock} {u_core_clock_mux/u_cell core u_axi_clock_mux/u_cell axi} {
     set region_inputs {}
     set direct_inputs {}
     set region 0
-    foreach members [clusters $branches $::region_size] {
+    foreach members [clusters $branches 8] {
         lassign [middle $members] center_x center_y
         set best inf
         for {set step 0} {$step <= 40} {incr step} {
@@ -232,13 +238,14 @@ foreach {mux clock} {u_core_clock_mux/u_cell core u_axi_clock_mux/u_cell axi} {
 
     # TRUNKS
     # Regions with relays hang on the mux directly, since they carry the longest paths. The others share
-    # trunk buffers beside the mux by four, which keeps the mux at about 0.55 ns.
+    # trunk buffers beside the mux by six, which keeps the mux load near ten inputs. A tree of six regions
+    # or fewer needs no trunk.
     set trunk 0
-    if {$::trunk_size <= 1} {
+    if {[llength $direct_inputs] + [llength $region_inputs] <= 6} {
         set direct_inputs [concat $direct_inputs $region_inputs]
         set region_inputs {}
     }
-    foreach members [clusters [lmap input $region_inputs {list 0 0 $input}] $::trunk_size] {
+    foreach members [clusters [lmap input $region_inputs {list 0 0 $input}] 6] {
         lappend direct_inputs [tree_buffer $tree_master ${clock}_clock_trunk_$trunk $mux_x $mux_y [lmap member $members {lindex $member 2}]]
         incr trunk
     }

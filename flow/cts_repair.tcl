@@ -93,16 +93,27 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # ROOT SPLIT
-# Splitting the leaves of a wide bank doubles the load on the tree builder's root buffer beside the gate, and on
-# the widest banks its slew passed 0.6 ns. A root with more than 8 leaves gets a copy in the same place, and
-# each drives the leaves on one side of the bank, so the gate sees one more input and every sink the same stages.
+# Splitting the leaves of a wide bank doubles the load on the tree builder's buffers above them, and on the widest
+# banks their slew passed 0.6 ns. Such a buffer with more than 8 loads gets a copy in the same place, and each
+# drives the loads on one side of the bank, so its driver sees one more input and every sink the same stages.
 set root_splits 0
 set wide {}
 foreach inst [$block getInsts] {
-    if {[string match clkbuf_0_* [$inst getName]]} {
-        lappend wide $inst
+    if {![regexp {^clkbuf_[0-9]+_} [$inst getName]]} {
+        continue
+    }
+    set inner 1
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![string match sky130_fd_sc_hd__clkbuf_* [[[$iterm getInst] getMaster] getName]]} {
+            set inner 0
+        }
+    }
+    if {$inner} {
+        lappend wide [list [lindex [split [$inst getName] _] 1] $inst]
     }
 }
+# Deepest first, so that each split is seen by the buffer above before that one is judged.
+set wide [lmap item [lsort -integer -decreasing -index 0 $wide] {lindex $item 1}]
 while {[llength $wide]} {
     set wide [lassign $wide inst]
     set net [[$inst findITerm X] getNet]
@@ -136,10 +147,9 @@ utl::info FLW 945 "Leaf split: $splits clock buffers added, $root_splits root bu
 
 # SINK BALANCE
 # Each register or macro clock pin hangs from one clock gate or ungated group, and sinks under one of them arrive
-# within a few picoseconds of each other. The target is the 95th percentile of both clocks, near the far gates
-# that set it. A gate or group more than 0.15 ns behind it is first moved up one level of the distribution.
-# Early ones then get clkbuf_2 cells, counted at 0.25 ns each: first ahead of each branch buffer, as many as
-# its latest gate or group allows, then ahead of each gate or group still more than 0.15 ns early.
+# within a few picoseconds of each other. The target is the 97th percentile of both clocks, near the far and wide
+# banks that set it. Early gates and groups get clkbuf_2 cells, counted at 0.25 ns each: first ahead of each branch
+# buffer, as many as its latest gate or group allows, then ahead of each gate or group still more than 0.15 ns early.
 proc gate_means {} {
     set sums {}
     foreach pin [all_registers -clock_pins] {
@@ -170,6 +180,15 @@ proc gate_gaps {target} {
     return $gaps
 }
 
+# Pads stacked on one spot spread out when legalized, and the wires between them added up to 0.3 ns on chains
+# of nine, so each step is legalized before the arrivals are read again.
+proc settle {} {
+    global_connect
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 proc pad {input count name} {
     set location [lmap value [[$input getInst] getLocation] {expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}}]
     for {set index 0} {$index < $count} {incr index} {
@@ -180,26 +199,61 @@ proc pad {input count name} {
 
 # Both trees take one target, since paths between them are timed as synchronous.
 set arrivals [lsort -real [lmap pin [all_registers -clock_pins] {get_property $pin arrival_max_rise}]]
-set target [lindex $arrivals [expr {int(0.95 * [llength $arrivals])}]]
+set target [lindex $arrivals [expr {int(0.97 * [llength $arrivals])}]]
 set shares {}
-foreach share {0 0.1 0.5 0.9 0.95} {
+foreach share {0 0.1 0.5 0.9 0.97} {
     lappend shares [format %.3f [lindex $arrivals [expr {int($share * [llength $arrivals])}]]]
 }
 lappend shares [format %.3f [lindex $arrivals end]]
-utl::info FLW 947 "Sink arrivals before balance: [join $shares {, }] ns at 0, 10, 50, 90, 95 and 100%."
+utl::info FLW 947 "Sink arrivals before balance: [join $shares {, }] ns at 0, 10, 50, 90, 97 and 100%."
 
-set hoisted 0
+# EXPRESS FEEDS
+# The widest banks come out of the tree builder with three levels, and a far one then ends 0.4 ns behind the target.
+# Up to eight gates or groups more than 0.05 ns behind it get a clkbuf_16 of their own beside their mux, which
+# drives the wire to them directly, with a relay halfway beyond 1,200 um. They skip their trunk, region and branch,
+# arrive early and are padded like the rest.
+proc clock_mux {iterm} {
+    set driver [[$iterm getNet] getFirstOutput]
+    while {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        if {[string match *_clock_mux/u_cell [$inst getName]]} {
+            return $inst
+        }
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    }
+    return NULL
+}
+
+set late {}
 foreach gap [gate_gaps $target] {
-    lassign $gap input lateness
-    set driver [[$input getNet] getFirstOutput]
-    if {$lateness > 0.15 && [regexp {^(core|axi)_clock_} [[$driver getInst] getName]]} {
-        set parent [[[$driver getInst] findITerm A] getNet]
-        $input disconnect
-        $input connect $parent
-        incr hoisted
+    if {[lindex $gap 1] > 0.05} {
+        lappend late $gap
     }
 }
-estimate_parasitics -placement
+set express 0
+set tree_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+foreach gap [lrange [lsort -real -decreasing -index 1 $late] 0 7] {
+    set load [lindex $gap 0]
+    set mux [clock_mux $load]
+    lassign [$mux getLocation] mux_x mux_y
+    lassign [[$load getInst] getLocation] x y
+    set hops [expr {abs($x - $mux_x) + abs($y - $mux_y) > 1200 * [$block getDbUnitsPerMicron] ? 2 : 1}]
+    for {set hop $hops} {$hop > 0} {incr hop -1} {
+        set fraction [expr {($hop - 1.0) / $hops}]
+        set buffer [odb::dbInst_create $block $tree_master express_${express}_$hop]
+        set net [odb::dbNet_create $block express_${express}_${hop}_clk]
+        $net setSigType CLOCK
+        $load disconnect
+        $load connect $net
+        [$buffer findITerm X] connect $net
+        $buffer setLocation [expr {round($mux_x + $fraction * ($x - $mux_x))}] [expr {round($mux_y + $fraction * ($y - $mux_y))}]
+        $buffer setPlacementStatus PLACED
+        set load [$buffer findITerm A]
+    }
+    $load connect [[$mux findITerm X] getNet]
+    incr express
+}
+settle
 
 # BRANCH PADS
 set latest {}
@@ -221,7 +275,7 @@ dict for {branch lateness} $latest {
         incr branch_pads $count
     }
 }
-estimate_parasitics -placement
+settle
 
 # GATE PADS
 set pads 0
@@ -230,7 +284,7 @@ for {set round 0} {$round < 6} {incr round} {
     foreach gap [gate_gaps $target] {
         lassign $gap input lateness
         if {$lateness < -0.15} {
-            lappend early [list $input [expr {max(1, int(-$lateness / 0.25))}]]
+            lappend early [list $input [expr {max(1, int((-$lateness - 0.05) / 0.25))}]]
         }
     }
     if {![llength $early]} {
@@ -240,10 +294,50 @@ for {set round 0} {$round < 6} {incr round} {
         pad {*}$item clock_pad
         incr pads [lindex $item 1]
     }
-    estimate_parasitics -placement
+    settle
 }
-utl::info FLW 944 [format "Sink balance: %d gates or groups moved up, %d clkbuf_2 ahead of branches, %d ahead of gates and groups, target %.3f ns." \
-    $hoisted $branch_pads $pads $target]
+
+# PAD TRIM
+# A gate or group that ends more than 0.1 ns behind the target loses the pad next to it, in up to three rounds.
+proc unpad {input} {
+    set net [$input getNet]
+    set pad [[$net getFirstOutput] getInst]
+    if {![string match *clock_pad* [$pad getName]]} {
+        return 0
+    }
+    set upstream [[$pad findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $upstream
+        }
+    }
+    [$pad findITerm A] disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+    return 1
+}
+
+set trimmed 0
+for {set round 0} {$round < 3} {incr round} {
+    set removed 0
+    foreach gap [gate_gaps $target] {
+        lassign $gap input lateness
+        if {$lateness > 0.1} {
+            incr removed [unpad $input]
+        }
+    }
+    if {!$removed} {
+        break
+    }
+    incr trimmed $removed
+    settle
+}
+set lateness [lmap gap [gate_gaps $target] {lindex $gap 1}]
+utl::info FLW 948 [format "Sink balance: %d pads trimmed, gates and groups %+.3f to %+.3f ns from the target." \
+    $trimmed [tcl::mathfunc::min {*}$lateness] [tcl::mathfunc::max {*}$lateness]]
+utl::info FLW 944 [format "Sink balance: %d express feeds, %d clkbuf_2 ahead of branches, %d ahead of gates and groups, target %.3f ns." \
+    $express $branch_pads $pads $target]
 
 # TREE BALANCE
 # axi_clk has a small tree, so clock buffers go in at its root until its mean matches core_clk's
