@@ -4,6 +4,7 @@ SIGNOFF_CONFIG := signoff/chitina_dcs.toml
 .PHONY: ci model-check cases cases-check signoff-function early signoff own-checks check-chains scan-shift clock-report path-excerpts
 
 include flow/flow.mk
+include flow/eco.mk
 CHECKS_RESULTS = $(FLOW_RESULTS)
 CHECKS_LOGS = $(FLOW_WORK)/logs/sky130hd/chitina_dcs/base
 IDLE_POWER_SRAM_LIB = $(FLOW_VIEWS)/lib

@@ -87,6 +87,18 @@ name = [
 reason = "the SRAM Liberty limits address and mask slew to 0.04 ns, below what any standard cell drives, so the SDC's 0.5 ns limit holds them"
 
 # SCAN
+# Synthesis merges registers whose next states are equal, and the comparison with the RTL then finds no partner for
+# these (run R08). What they feed is compared by the random runs.
+[[retimed]]
+registers = [
+    "u_window.stage_valid*", "u_window.stage_first*", "u_window.stage_last*", "u_window.stage_keep*",
+    "u_window.slot_run_q", "u_window.slot_last_q", "u_window.slot_good_q",
+    "u_line.split_low[31]", "u_line.split_low[32]", "u_line.g_stage[14].valid",
+    "u_rotacc.u_gain_i.product_high[0]", "u_rotacc.u_gain_q.product_high[0]",
+    "s_axi_bresp[1]", "s_axi_awready", "fit_valid",
+]
+reason = "synthesis merges registers with equal next states, and their names then pair with none of the final netlist's"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -1,0 +1,332 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_BASE_RESULTS)/5_route.odb
+set block [ord::get_db_block]
+
+# CONSTRAINTS
+# Port budgets count from the built tree, so the SDC is read as after clock tree synthesis.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PARASITICS
+# The slow corner is extracted with the flow's rules and the fast corner with their minimum counterpart.
+set rcx_rules [dict create slow $::env(RCX_RULES) fast [string map {.max. .min.} $::env(RCX_RULES)]]
+if {[dict get $rcx_rules fast] eq $::env(RCX_RULES) || ![file exists [dict get $rcx_rules fast]]} {
+    utl::error FLW 950 "No minimum extraction rules beside $::env(RCX_RULES)."
+}
+define_process_corner -ext_model_index 0 X
+
+# Placement estimates make the resizer re-estimate the nets it changes, and the extracted SPEF then
+# replaces them on every routed net. The database keeps no parasitics between extractions.
+proc extract_corners {} {
+    estimate_parasitics -placement
+    dict for {corner rules} $::rcx_rules {
+        extract_parasitics -ext_model_file $rules
+        write_spef $::env(OBJECTS_DIR)/eco_$corner.spef
+        foreach net [[ord::get_db_block] getNets] {
+            $net destroyParasitics
+        }
+        read_spef -corner $corner $::env(OBJECTS_DIR)/eco_$corner.spef
+    }
+}
+
+proc report_figures {label} {
+    foreach corner {slow fast} {
+        utl::report [format "%s %s: setup WNS %.3f ns TNS %.2f ns, hold WNS %.3f ns TNS %.2f ns" $label $corner \
+            [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+            [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+    }
+    utl::report "$label: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+
+proc cell_states {} {
+    set states [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $states
+}
+
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set names [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+        lappend names {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+# Drivers left with a slew or capacitance violation go one drive strength up. repair_design sizes a
+# driver against the Liberty's transition limit (1.5 ns by default), not the SDC's 0.5 ns, and these
+# nets are too short for buffers to help.
+proc upsize_violators {} {
+    set report $::env(OBJECTS_DIR)/eco_violators.rpt
+    report_check_types -max_slew -max_capacitance -violators -no_line_splits > $report
+    set file [open $report]
+    set lines [split [read $file] \n]
+    close $file
+    set block [ord::get_db_block]
+    set drivers [dict create]
+    foreach line $lines {
+        if {![string match "*(VIOLATED)*" $line]} {
+            continue
+        }
+        set iterm [$block findITerm [lindex $line 0]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isBlock]} {
+            dict set drivers [[$driver getInst] getName] [$driver getInst]
+        }
+    }
+    set upsized 0
+    dict for {name inst} $drivers {
+        if {![regexp {^(.*)_([0-9]+)$} [[$inst getMaster] getName] -> family size]} {
+            continue
+        }
+        set larger {}
+        foreach candidate {1 2 3 4 6 8 12 16} {
+            set master [[ord::get_db] findMaster ${family}_$candidate]
+            if {$candidate > $size && $master ne "NULL" && [lsearch -exact $::env(DONT_USE_CELLS) [$master getName]] < 0} {
+                set larger $master
+                break
+            }
+        }
+        if {$larger ne ""} {
+            $inst swapMaster $larger
+            incr upsized
+        }
+    }
+    return $upsized
+}
+
+# New, resized and moved cells against an earlier cell_states.
+proc changed_cells {before} {
+    set changed [dict create]
+    dict for {name state} [cell_states] {
+        if {![dict exists $before $name]} {
+            dict set changed $name added
+        } elseif {[lindex [dict get $before $name] 0] ne [lindex $state 0]} {
+            dict set changed $name resized
+        } elseif {[dict get $before $name] ne $state} {
+            dict set changed $name moved
+        }
+    }
+    return $changed
+}
+
+# Nets whose pins changed, or that reach a changed cell.
+proc changed_nets {cells_before pins_before} {
+    set cells [changed_cells $cells_before]
+    set nets {}
+    dict for {name pins} [net_pins] {
+        set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins}]
+        foreach pin $pins {
+            if {$changed} {
+                break
+            }
+            set changed [dict exists $cells [string range $pin 0 [string last / $pin]-1]]
+        }
+        if {$changed} {
+            lappend nets [[ord::get_db_block] findNet $name]
+        }
+    }
+    return $nets
+}
+
+proc drc_count {report} {
+    set count 0
+    if {[file exists $report]} {
+        set file [open $report]
+        foreach line [split [read $file] \n] {
+            if {[string match "violation type:*" $line]} {
+                incr count
+            }
+        }
+        close $file
+    }
+    return $count
+}
+
+# The router reads back a wire that turns at an extended point as one diagonal segment and stops with
+# DRT-1010, so such wires are removed first and their nets routed again on their guides.
+proc route_details {} {
+    set decoder [odb::dbWireDecoder]
+    set removed 0
+    foreach net [[ord::get_db_block] getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        $decoder begin $wire
+        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$op == $odb::dbWireDecoder_POINT_EXT} {
+                odb::dbWire_destroy $wire
+                incr removed
+                break
+            }
+        }
+    }
+    utl::report "$removed wires with extended points removed"
+    detailed_route {*}$::route_args
+}
+
+proc timed {label command} {
+    set start [clock seconds]
+    uplevel 1 $command
+    utl::report "$label took [expr {[clock seconds] - $start}] s"
+}
+
+timed "Extraction" extract_corners
+report_figures "Routed"
+
+# DETAILED ROUTE SETTINGS
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+lappend route_args -verbose 1 -drc_report_iter_step 5 -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log
+
+# GLOBAL ROUTE SETTINGS
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+# MARGINS
+# Until the round's extraction, changed nets are timed on placement estimates, and on this block those
+# gave up to 0.9 ns more setup slack than extraction.
+set slew_margin 10
+set cap_margin 10
+set setup_margin 0.1
+set hold_margin 0.05
+
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+    # REPAIR
+    remove_fillers
+    set cells_before [cell_states]
+    set pins_before [net_pins]
+
+    timed "Round $round repair_design" {
+        repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint -verbose
+    }
+    for {set pass 1} {$pass <= 6} {incr pass} {
+        set upsized [upsize_violators]
+        utl::report "Round $round: $upsized drivers upsized in pass $pass"
+        if {!$upsized} {
+            break
+        }
+    }
+    report_figures "Round $round after repair_design (estimated)"
+    timed "Round $round setup repair" {
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -verbose
+    }
+    report_figures "Round $round after setup repair (estimated)"
+    if {[sta::worst_slack -min] < 0} {
+        timed "Round $round hold repair" {
+            repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
+        }
+        report_figures "Round $round after hold repair (estimated)"
+    }
+
+    # INCREMENTAL ROUTING
+    # Buffer removal under incremental routing stopped with GRT-0703, since routes loaded from guides have no
+    # segment ends at the pins. Routing therefore starts after repair, and each net that repair changed is
+    # reconnected at one pin so that the router takes it up again.
+    global_route -start_incremental
+    foreach net [changed_nets $cells_before $pins_before] {
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+
+    # PLACEMENT
+    # Unchanged cells are locked, so that legalization moves only new and resized ones. Tie cells stay
+    # movable, since legalization put new cells inside the padding of locked ones.
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] && $master ne "sky130_fd_sc_hd__conb_1"
+            && [lindex [dict get $cells_before $name] 0] eq $master} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    timed "Round $round detailed_placement" {
+        detailed_placement
+    }
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    # OLD WIRES
+    # Old wires of a changed net would tie the router to pins that moved or left the net.
+    set kinds [dict values [changed_cells $cells_before]]
+    set removed [llength [lmap name [dict keys $cells_before] {expr {[$block findInst $name] eq "NULL" ? $name : [continue]}}]]
+    utl::report [format "Round %d: %d cells added, %d resized, %d moved, %d removed" $round \
+        [llength [lsearch -all $kinds added]] [llength [lsearch -all $kinds resized]] [llength [lsearch -all $kinds moved]] $removed]
+    set rerouted [changed_nets $cells_before $pins_before]
+    foreach net $rerouted {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::report "Round $round: [llength $rerouted] nets to route again"
+
+    # ROUTING
+    timed "Round $round incremental global route" {
+        global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+    }
+    timed "Round $round detailed_route" {
+        route_details
+    }
+    utl::report "Round $round: [drc_count $drc_report] DRT violations after detailed_route"
+
+    # ANTENNAS
+    # Rerouted long nets can break the antenna rules again, so diodes and routing alternate until they pass.
+    set antenna_rounds 0
+    while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+        repair_antennas
+        timed "Round $round antenna detailed_route" {
+            route_details
+        }
+        incr antenna_rounds
+        utl::report "Round $round: [drc_count $drc_report] DRT violations after antenna round $antenna_rounds"
+    }
+
+    # FILL
+    filler_placement $::env(FILL_CELLS)
+    check_placement -verbose
+    global_connect
+
+    timed "Round $round extraction" extract_corners
+    report_figures "Round $round extracted"
+    if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
+        && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+        break
+    }
+}
+
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+    utl::error FLW 951 "The ECO left unrouted nets."
+}
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
