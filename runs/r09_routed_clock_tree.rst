@@ -7,7 +7,7 @@ R09 ran the tree, routing and finish of commit 0eb5155 on R08's placement at eig
     [INFO FLW-0941] Tree balance: 0 buffers on axi_clk, core_clk mean 3.177 ns, axi_clk mean 3.202 ns.
     [INFO RSZ-0032] Inserted 1133 hold buffers.
 
-That is a worst sink of 3.33 ns and 0.29 ns of skew, against 4.14 ns and 0.61 ns for the committed hooks of 981cd38 on the same placement. Global route had no overflow, and detailed route ended at zero violations in 1 hour 38 minutes.
+That is a worst sink of 3.33 ns and 0.29 ns of skew, against 4.14 ns and 0.61 ns for the committed hooks of 981cd38 on the same placement. Global route had no overflow, and detailed route ended at zero violations in 1 hour 37 minutes.
 
 Our clock report on the routed database with its extracted SPEF::
 
@@ -15,4 +15,4 @@ Our clock report on the routed database with its extracted SPEF::
     clock_report: FAIL skew 0.613 ns over 10595 ordinary flops, 2.846 to 3.459, mean 3.106 (limit 0.60)
     clock_report: pass core_clk mean 3.104 ns over 10354 flops, axi_clk mean 3.177 ns over 241 flops, apart -0.073 (limit 0.60)
 
-Routing and extraction added 0.13 ns to the worst sink and 0.33 ns to skew. Sign-off's timing checks on R09 read setup -2.78 ns at ss (86 endpoints, the same fit paths as R08); the clock and electrical items are in the README.
+Routing and extraction added 0.13 ns to the worst sink and 0.33 ns to skew. `signoff run --only slack,clocks,electrical` on R09 read setup -2.78 ns at ss (86 endpoints, the same fit paths as R08) and 8,538 slew and 19 capacitance misses at ss, and its clock checks passed: port-register skew and clock-pin slew, which R08 missed at 299 ps, are now within their limits.
