@@ -55,7 +55,7 @@ The design is not signed off.
 
 Tools: the installed `signoff` command (the project's sign-off, required), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with slang, OpenROAD, Verilator and Icarus Verilog, Python 3 with NumPy, and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`.
 
-The test command, which CI runs through `.ci/run`:
+The test command, which CI runs through `.ci/run` (a rehearsal in a fresh clone of 9e66344 with an empty HOME passed in 17 minutes):
 
     make ci
 
