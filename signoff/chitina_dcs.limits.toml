@@ -70,3 +70,8 @@ max = 512
 [[goal]]
 figure = "bench_fit_latency_cycles"    # last sample of a frame to its fit
 max = 700
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"                # 1.5:1 at 46% utilization, set at RTL freeze
+max = 5154000
