@@ -869,7 +869,20 @@ module fit_unit (
     // The spacing quotient is the later of the two, and it decides the fit.
     assign decide = spacing_done;
 
-    assert property (@(posedge clk) disable iff (!rst_n) decide == (solving && step == 7'(STEP_DECIDE)))
+    // Schedule check
+    // The check waits for a first reset in this domain, because a random start shows step
+    // and divider states that no input can lead to. Only the assertion reads the flag, so
+    // synthesis drops it.
+    logic reset_seen = 1'b0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                     decide == (solving && step == 7'(STEP_DECIDE)))
         else $error("spacing quotient off the solve schedule");
 
     // Sw is merged long before the decision, so its compare has a cycle of its own.
