@@ -85,8 +85,20 @@ module rotacc_unit #(
         end
     end
 
+    // Overlap check
+    // The check waits for a first reset in this domain, because from a random start the synchronizer
+    // can read released before any reset, with start_q and read_busy_q both set. Only the assertion
+    // reads the flag, so synthesis drops it.
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-        if (rst_n && start_q) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n && reset_seen && start_q) begin
             assert (!read_busy_q)
             else $error("rotacc_unit: pass start while a pass reads the bin buffer");
         end
