@@ -101,8 +101,19 @@ module fft_unit #(
     end
 
     // SLOT ALIGNMENT
+    // The check waits for a first reset in this domain, because from a random start the synchronizer
+    // can read released before any reset, with position anywhere in a slot. Only the assertion reads
+    // the flag, so synthesis drops it.
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-        if (rst_n && win_valid) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n && reset_seen && win_valid) begin
             assert (win_first == (position == '1))
             else $error("fft_unit: win_first at slot position %0d", position + 9'd1);
         end
