@@ -77,8 +77,19 @@ module sram_512x32 #(
     );
 
     // SAME-WORD CHECK
+    // The check waits for a first reset in this domain, because from a random start the synchronizer
+    // can read released before any reset, with both ports selected on one word. Only the assertion
+    // reads the flag, so synthesis drops it.
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-        if (rst_n && !csb0_q && !web0_q && !csb1_q) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n && reset_seen && !csb0_q && !web0_q && !csb1_q) begin
             assert (addr0_q != addr1_q)
             else $error("sram_512x32: write and read of word %0d in one cycle", addr0_q);
         end
