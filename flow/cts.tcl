@@ -5,12 +5,14 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tree_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set group_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set gate_nets {}
 
-# Estimated clock wire (met3) in fF per dbu, a clkbuf_16 input and an average gate or group on a branch, in fF.
+# Estimated clock wire (met3) in fF per dbu, a clkbuf_16 input, an average gate or group on a branch and a flop clock pin, in fF.
 set ::wire_cap [expr {0.215 / $dbu}]
 set ::buffer_cap 7.5
 set ::gate_cap 3.5
+set ::flop_cap 1.9
 set ::load_limit 280.0
 
 proc centroid {iterms} {
@@ -149,6 +151,7 @@ foreach {mux clock} {u_core_clock_mux/u_cell core u_axi_clock_mux/u_cell axi} {
     set root [[[$block findInst $mux] findITerm X] getNet]
     lassign [[$block findInst $mux] getLocation] mux_x mux_y
     set loads {}
+    set group_loads {}
     set tiles {}
     foreach iterm [$root getITerms] {
         if {![$iterm isInputSignal]} {
@@ -164,31 +167,72 @@ foreach {mux clock} {u_core_clock_mux/u_cell core u_axi_clock_mux/u_cell axi} {
 
     # UNGATED GROUPS
     # Ungated registers and macro clock pins are gathered by 100 um tiles into groups of at most 16, each
-    # driven by one clkbuf_16. The group is a single level, so it stands about 0.6 ns ahead of a gate's
-    # branch and is brought level by the sink balance after the tree.
+    # driven by one clock buffer. The group is a single level, so it stands about a nanosecond ahead of a
+    # gate's sinks and is brought level by the sink balance after the tree. A group of flops under 28 fF
+    # takes a clkbuf_8, which passes 0.11 ns of slew at ss there and takes less power in idle, and the
+    # others a clkbuf_16.
     dict for {key members} $tiles {
         set part 0
         foreach group [clusters $members 16] {
             set name ${clock}_group_${key}_$part
             set sinks [lmap member $group {lindex $member 2}]
             lassign [centroid $sinks] x y
-            lappend loads [list $x $y [tree_buffer $tree_master $name $x $y $sinks]]
+            set load [expr {[spanning_length [list [list $x $y] {*}[lmap member $group {lrange $member 0 1}]]] * $::wire_cap + [llength $sinks] * $::flop_cap}]
+            set master $group_master
+            foreach sink $sinks {
+                if {[string match sky130_sram_* [[[$sink getInst] getMaster] getName]]} {
+                    set load inf
+                }
+            }
+            if {$load > 28.0} {
+                set master $tree_master
+            }
+            lappend group_loads [list $x $y [tree_buffer $master $name $x $y $sinks]]
             incr part
         }
     }
-    foreach load $loads {
+    foreach load [concat $loads $group_loads] {
         [lindex $load 2] disconnect
     }
 
     # BRANCHES
-    # Gates and groups are clustered by at most 8 within 350 um. Each cluster gets one branch buffer,
-    # which drives the wire from its region's stack to the cluster and the cluster itself.
+    # Gates are clustered by at most 8 within 350 um. Each cluster gets one branch buffer, which drives the
+    # wire from its region's stack to the cluster and the cluster itself.
+    set clusters [clusters $loads 8 [expr {350 * $dbu}]]
+
+    # A group reaches its sinks through one stage where a gate takes three, so it arrives about a nanosecond
+    # early and is padded anyway. A group therefore joins the branch of the nearest gate cluster within
+    # 300 um, whose wire passes it, rather than bringing a branch wire of its own. In run R15 the groups
+    # had 30 of the 109 branches. Groups that no gate cluster is near are clustered among themselves.
+    set lone {}
+    foreach group $group_loads {
+        lassign $group x y
+        set best inf
+        set index 0
+        foreach cluster $clusters {
+            foreach member $cluster {
+                set distance [expr {abs([lindex $member 0] - $x) + abs([lindex $member 1] - $y)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set nearest $index
+                }
+            }
+            incr index
+        }
+        if {$best <= 300 * $dbu && [llength [lindex $clusters $nearest]] < 14} {
+            lset clusters $nearest end+1 $group
+        } else {
+            lappend lone $group
+        }
+    }
+    set clusters [concat $clusters [clusters $lone 8 [expr {350 * $dbu}]]]
     set branches {}
-    foreach cluster [clusters $loads 8 [expr {350 * $dbu}]] {
+    foreach cluster $clusters {
         set points [lmap member $cluster {lrange $member 0 1}]
         set cap [expr {[llength $cluster] * $::gate_cap}]
         lappend branches [list {*}[middle $cluster] [list $points $cap [lmap member $cluster {lindex $member 2}]]]
     }
+    utl::info FLW 938 "Clock tree $clock: [expr {[llength $group_loads] - [llength $lone]}] of [llength $group_loads] groups join a gate branch."
 
     # REGIONS
     # Branches are grouped by at most 8 into regions. A region buffer beside the mux drives one wire to
@@ -262,7 +306,7 @@ foreach {mux clock} {u_core_clock_mux/u_cell core u_axi_clock_mux/u_cell axi} {
     foreach input $direct_inputs {
         $input connect $root
     }
-    utl::info FLW 940 "Clock tree $clock: [llength $loads] gates and groups, [llength $branches] branches, $region regions, $trunk trunks."
+    utl::info FLW 940 "Clock tree $clock: [llength $loads] gates, [llength $group_loads] groups, [llength $branches] branches, $region regions, $trunk trunks."
 }
 
 # The tree builder takes only the nets below the gates, since the levels above them and the ungated groups are built here.

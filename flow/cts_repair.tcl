@@ -148,8 +148,9 @@ utl::info FLW 945 "Leaf split: $splits clock buffers added, $root_splits root bu
 # SINK BALANCE
 # Each register or macro clock pin hangs from one clock gate or ungated group, and sinks under one of them arrive
 # within a few picoseconds of each other. The target is the 97th percentile of both clocks, near the far and wide
-# banks that set it. Early gates and groups get clkbuf_2 cells, counted at 0.25 ns each: first ahead of each branch
-# buffer, as many as its latest gate or group allows, then ahead of each gate or group still more than 0.15 ns early.
+# banks that set it. Early gates and groups get pads until none is more than 0.15 ns early. A gate's pads
+# stand behind it, on its gated clock, so that they stop with it. A group never stops, so its pads stand
+# ahead of it, where each drives a single input.
 proc gate_means {} {
     set sums {}
     foreach pin [all_registers -clock_pins] {
@@ -168,14 +169,14 @@ proc gate_means {} {
     return [dict map {name arrivals} $sums {expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}}]
 }
 
-# The clock input of each gate or group, and how late its sinks arrive against the target.
+# Each gate or group, its clock input, and how late its sinks arrive against the target.
 proc gate_gaps {target} {
     set block [ord::get_db_block]
     set gaps {}
     dict for {name mean} [gate_means] {
         set inst [$block findInst $name]
         set input [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
-        lappend gaps [list $input [expr {$mean - $target}]]
+        lappend gaps [list $input [expr {$mean - $target}] $inst]
     }
     return $gaps
 }
@@ -189,12 +190,49 @@ proc settle {} {
     estimate_parasitics -placement
 }
 
-proc pad {input count name} {
-    set location [lmap value [[$input getInst] getLocation] {expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}}]
-    for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins [$input getName]] \
-            -location $location -buffer_name $name -net_name ${name}_clk
+# A pad of the given delay at ss: clkdlybuf4s50 (0.8 ns) and clkdlybuf4s25 (0.45 ns) take half the energy of
+# a clkbuf_2 chain of the same delay, and clkbuf_2 (0.25 ns) makes up the rest. Each is chosen with 0.1 ns
+# in hand, since a cell that overshoots is trimmed whole.
+proc pad {inst delay name} {
+    set location [lmap value [$inst getLocation] {expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}}]
+    set gated [expr {[$inst findITerm GCLK] ne "NULL"}]
+    set cells {}
+    # Behind a gate the first pad drives the roots of the gate's tree, which a clkbuf_2 or a delay cell
+    # drives too slowly, so a clkbuf_4 takes that place. Later pads drive a single pad input.
+    set padded 0
+    if {$gated} {
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [string match *clock_pad* [[$iterm getInst] getName]]} {
+                set padded 1
+            }
+        }
     }
+    if {$gated && !$padded} {
+        lappend cells clkbuf_4
+        set delay [expr {$delay - 0.25}]
+    }
+    while {$delay >= 0.9} {
+        lappend cells clkdlybuf4s50_1
+        set delay [expr {$delay - 0.8}]
+    }
+    if {$delay >= 0.5} {
+        lappend cells clkdlybuf4s25_1
+        set delay [expr {$delay - 0.45}]
+    }
+    while {$delay >= 0.2 || ![llength $cells]} {
+        lappend cells clkbuf_2
+        set delay [expr {$delay - 0.25}]
+    }
+    foreach cell $cells {
+        if {$gated} {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -net [[[$inst findITerm GCLK] getNet] getName] \
+                -location $location -buffer_name $name -net_name ${name}_clk
+        } else {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__$cell -load_pins [get_pins [[$inst findITerm A] getName]] \
+                -location $location -buffer_name $name -net_name ${name}_clk
+        }
+    }
+    return [llength $cells]
 }
 
 # Both trees take one target, since paths between them are timed as synchronous.
@@ -255,57 +293,48 @@ foreach gap [lrange [lsort -real -decreasing -index 1 $late] 0 7] {
 }
 settle
 
-# BRANCH PADS
-set latest {}
-foreach gap [gate_gaps $target] {
-    lassign $gap input lateness
-    set driver [[[$input getNet] getFirstOutput] getInst]
-    if {[regexp {^(core|axi)_clock_branch_} [$driver getName]]} {
-        set branch [$driver findITerm A]
-        if {![dict exists $latest $branch] || $lateness > [dict get $latest $branch]} {
-            dict set latest $branch $lateness
-        }
-    }
-}
-set branch_pads 0
-dict for {branch lateness} $latest {
-    set count [expr {int((-$lateness - 0.05) / 0.25)}]
-    if {$count > 0} {
-        pad $branch $count branch_pad
-        incr branch_pads $count
-    }
-}
-settle
-
 # GATE PADS
-set pads 0
-for {set round 0} {$round < 6} {incr round} {
-    set early {}
-    foreach gap [gate_gaps $target] {
-        lassign $gap input lateness
-        if {$lateness < -0.15} {
-            lappend early [list $input [expr {max(1, int((-$lateness - 0.05) / 0.25))}]]
+proc pad_early {target} {
+    set pads 0
+    for {set round 0} {$round < 6} {incr round} {
+        set early {}
+        foreach gap [gate_gaps $target] {
+            lassign $gap input lateness inst
+            if {$lateness < -0.15} {
+                lappend early [list $inst [expr {-$lateness - 0.05}]]
+            }
         }
+        if {![llength $early]} {
+            break
+        }
+        foreach item $early {
+            incr pads [pad {*}$item clock_pad]
+        }
+        settle
     }
-    if {![llength $early]} {
-        break
-    }
-    foreach item $early {
-        pad {*}$item clock_pad
-        incr pads [lindex $item 1]
-    }
-    settle
+    return $pads
 }
+set pads [pad_early $target]
 
 # PAD TRIM
 # A gate or group that ends more than 0.1 ns behind the target loses the pad next to it, in up to three rounds.
-proc unpad {input} {
-    set net [$input getNet]
-    set pad [[$net getFirstOutput] getInst]
-    if {![string match *clock_pad* [$pad getName]]} {
-        return 0
+proc unpad {inst} {
+    set block [ord::get_db_block]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+        set upstream [[$inst findITerm GCLK] getNet]
+        set loads [lmap iterm [$upstream getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] != 1 || ![string match *clock_pad* [[[lindex $loads 0] getInst] getName]]} {
+            return 0
+        }
+        set pad [[lindex $loads 0] getInst]
+    } else {
+        set pad [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+        if {![string match *clock_pad* [$pad getName]]} {
+            return 0
+        }
+        set upstream [[$pad findITerm A] getNet]
     }
-    set upstream [[$pad findITerm A] getNet]
+    set net [[$pad findITerm X] getNet]
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
             $iterm disconnect
@@ -322,9 +351,9 @@ set trimmed 0
 for {set round 0} {$round < 3} {incr round} {
     set removed 0
     foreach gap [gate_gaps $target] {
-        lassign $gap input lateness
+        lassign $gap input lateness inst
         if {$lateness > 0.1} {
-            incr removed [unpad $input]
+            incr removed [unpad $inst]
         }
     }
     if {!$removed} {
@@ -333,11 +362,14 @@ for {set round 0} {$round < 3} {incr round} {
     incr trimmed $removed
     settle
 }
+# Trimming a delay cell can leave its gate or group early again, so the early ones are padded once more.
+if {$trimmed} {
+    incr pads [pad_early $target]
+}
 set lateness [lmap gap [gate_gaps $target] {lindex $gap 1}]
 utl::info FLW 948 [format "Sink balance: %d pads trimmed, gates and groups %+.3f to %+.3f ns from the target." \
     $trimmed [tcl::mathfunc::min {*}$lateness] [tcl::mathfunc::max {*}$lateness]]
-utl::info FLW 944 [format "Sink balance: %d express feeds, %d clkbuf_2 ahead of branches, %d ahead of gates and groups, target %.3f ns." \
-    $express $branch_pads $pads $target]
+utl::info FLW 944 [format "Sink balance: %d express feeds, %d pads, target %.3f ns." $express $pads $target]
 
 # TREE BALANCE
 # axi_clk has a small tree, so clock buffers go in at its root until its mean matches core_clk's
