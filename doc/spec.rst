@@ -214,18 +214,37 @@ Floorplan
 
 The outline is a rectangle of 1.5:1 at 46% utilization, counting standard cells (taps, buffers and clock cells included, fill and decap excluded) and macros over the core area. Signals route on met1 to met4. The grid uses met1 rails, met4 straps over the standard cells and met5 straps across the whole core, joined by via4 to each macro's met4 supply ring. The block's supply pins are the met5 straps.
 
-The south row holds ``u_window/u_table``, ``u_fft/u_delay256``, ``u_fft/u_delay128`` and ``u_fft/u_twiddle`` from west to east, in the order of the data flow, orientation R0 so that port 1 faces the logic. The north row holds ``u_rotacc/u_bins``, ``u_rotacc/u_accum_i`` and ``u_rotacc/u_accum_q`` from x of about 640 um to 2,520 um, orientation MX so that port 1 faces the logic. Both rows leave a channel of about 100 um to the core edge for port 0 and about 120 um between macros. The logic band between the rows, about 650 um high, holds the window and FFT stages 3 to 9 in the west, then line phase, and the fit at the east edge. Rotate-accumulate sits under the north row. The host sits in the north-west corner below its pins. Soft placement blockages cover the channels between macros, and halos keep standard cells 10 um from each macro.
+The south row holds ``u_window/u_table``, ``u_fft/u_delay256``, ``u_fft/u_delay128`` and ``u_fft/u_twiddle`` from west to east, in the order of the data flow, orientation R0 so that port 1 faces the logic. The north row holds ``u_rotacc/u_bins``, ``u_rotacc/u_accum_i`` and ``u_rotacc/u_accum_q`` from x of about 640 um to 2,520 um, orientation MX so that port 1 faces the logic. Both rows leave a channel of about 100 um to the core edge for port 0 and about 120 um between macros. Soft placement blockages cover the channels between macros, and halos keep standard cells 10 um from each macro.
 
-Pins follow the data flow: samples on the west edge, fits on the east edge, AXI4-Lite on the north edge above the host, and scan on the south edge. The clock and reset pins and both clock muxes sit on the north edge above the channel between ``u_bins`` and ``u_accum_i``, so the trunks drop straight into the logic band.
+The logic band between the rows, about 650 um high, is placed without fences or guides, so each unit settles where its connections pull it. We read the placed database of run R15 by unit (the middle 80% of each unit's cells):
+
+=================================== ================================ ===========================================================
+unit                                x, y (um)                        reason
+=================================== ================================ ===========================================================
+window (``u_window``)               410 to 740, 270 to 610           sample pins on the west edge and the window table
+FFT stages 1 and 2, rotation 2      1,080 to 2,000, south channel    the ports of the delay and twiddle macros
+FFT stages 3 and 6, twiddle 6       1,630 to 2,630, 560 to 890       the twiddle table in the south-east
+FFT stage 4, twiddle 3              1,060 to 1,740, 540 to 1,170     between the twiddle table and the middle
+FFT stages 5, 7 and 8, rotation 5   100 to 800, 620 to 920           beside the window, towards line phase
+FFT stage 9, rotation 8             230 to 480, 1,130 to 1,520       next to line phase
+line phase (``u_line``)             440 to 720, 980 to 1,630         the last FFT stage and the fit
+fit (``u_fit``)                     750 to 1,870, 820 to 1,180       line phase in the west, rotate-accumulate and fit pins in the east
+rotate-accumulate (``u_rotacc``)    1,180 to 2,440, 1,120 to 1,310   under the north row that holds its macros
+host (``u_host``)                   780 to 970, 600 to 910           the table, configuration and spectrum paths to every unit
+=================================== ================================ ===========================================================
+
+The fit is the largest unit (19,000 cells) and sits in the middle of the band, between its source in the west and its two sinks in the north-east and east, so its output register and pins at the east edge are reached over about 900 um. The host sits in the middle of the west half, since it reaches the tables of every unit, and its AXI4-Lite paths to the north-west pins have the 10.8 ns budgets. The FFT follows its macros. Guiding the units by region was not tried, and the clock structure does not rely on it.
+
+Pins follow the data flow: samples on the west edge, fits on the east edge, AXI4-Lite on the north edge west of the north macro row, and scan on the south edge. The clock and reset pins and both clock muxes sit on the north edge above the channel between ``u_bins`` and ``u_accum_i``, so the trunks drop straight into the logic band.
 
 Size derivation. The first estimate is about 0.55 mm2 of standard cells and 1.43 mm2 of macros (four 256x32 macros at 0.191 mm2 each in the south row, two more and the 0.285 mm2 512x32 macro in the north row). At 46% the core is (0.55 + 1.43) / 0.46 = 4.30 mm2, so 2,540 x 1,690 um at 1.5:1. The south row is 4 x 479.8 + 3 x 120 = 2,279 um wide and the north row 683.1 + 2 x 479.8 + 2 x 120 = 1,883 um. The outline is fixed at RTL freeze from the cell area of the first routed run (see Size).
 
 Clocking
 --------
 
-Each tree is rooted at its ``clock_mux`` below the clock pins and built with level-balanced ``sky130_fd_sc_hd__clkbuf`` cells. Insertion delay is at most 3.5 ns at ss on every sink, and skew among ordinary flops is at most 0.6 ns. Offsets at macro clock pins and their port registers are scheduled up to 1.5 ns, each listed with the path it serves in ``constraints/skew_schedule.tcl``. The two trees are balanced to each other within the ordinary skew limit.
+Each tree is rooted at its ``clock_mux`` below the clock pins. Every clock gate moves to the middle of its flops, and its own tree of ``sky130_fd_sc_hd__clkbuf`` cells is built below it. Ungated flops and macro clock pins are gathered by 100 um tiles into groups of at most 16, each driven by one clock buffer (``clkbuf_8`` under 28 fF, else ``clkbuf_16``). Gates are clustered by at most eight within 350 um, and each cluster gets a branch buffer. A group joins the branch of the nearest gate cluster within 300 um, since it arrives about a nanosecond ahead of the gates' flops anyway, and the remaining groups form branches of their own. Branch buffers stand in stacks on the line from the mux to their region, fed by region, relay and trunk buffers beside the mux. After the tree, each gate or group whose flops arrive early is padded to the 97th percentile of all sinks: behind the gate for a gate, so that the pads stop with it, and ahead of the group with ``clkdlybuf4s50``, ``clkdlybuf4s25`` and ``clkbuf_2`` cells for a group. Insertion delay is at most 3.5 ns at ss on every sink, and skew among ordinary flops is at most 0.6 ns. Offsets at macro clock pins and their port registers are scheduled up to 1.5 ns, each listed with the path it serves in ``constraints/skew_schedule.tcl``. The two trees are balanced to each other within the ordinary skew limit.
 
-Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They sit at the leaves, one for each bank of at most 64 flops, enabled by the bank's valid. A bank with a synchronous reset includes the reset in its enable. No gate sits at a tree root. Macro clock pins and their port registers stay ungated, and an idle macro is deselected by its chip select. With acquisition stopped and core_clk running, every datapath bank is gated, and standard-cell power must stay at most 15% of full load.
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They sit at the leaves, one for each bank of at most 64 flops, enabled by the bank's valid. A bank with a synchronous reset includes the reset in its enable. No gate sits at a tree root. Macro clock pins and their port registers stay ungated, and an idle macro is deselected by its chip select. With acquisition stopped and core_clk running, every datapath bank is gated, and standard-cell power must stay at most 15% of full load. Idle is measured over 2,048 core_clk cycles from 400 cycles after both resets are released, with the block configured and stopped and the host reading configuration registers every 60 cycles, and full load over 2,048 cycles of the sustained workload from its second fit, each at tt with the parasitics of the layout.
 
 Timing budgets
 --------------

@@ -47,7 +47,7 @@ set clock_x [expr {([um [$bins xMax]] + [um [$accum_i xMin]]) / 2}]
 pin_group {core_clk axi_clk scan_clk core_rst_n axi_rst_n} top:[expr {$clock_x - 20}]-[expr {$clock_x + 20}]
 
 # AXI4-LITE SLAVE
-# Above the host logic in the north-west corner, west of the north macro row.
+# West of the north macro row, the nearest free stretch of the north edge to the host.
 pin_group {s_axi_*} top:[um [$core xMin]]-[expr {[um [$bins xMin]] - 20}]
 
 # SAMPLES AND FITS
