@@ -28,8 +28,10 @@ R12  fcdaf66    ECO           +0.087    0          +0.076     n/a      672,815  
 R13  f0cb3b0    clock tree    +0.292    0          repaired   not run  not run   not read     design repair at 50% margins, calibrated wire estimate, 930 hold buffers
 R13  f0cb3b0    detail route  +0.411    0          +0.097     0        0         0.864        sign-off slack, extracted; 6,786 diodes at global route; 3.37 ns insertion, 0.51 ns skew
 R14  8f42f2f    placement     -0.005    0          not run    not run  not run   not read     CI rehearsal, outline derived again (2,754 x 1,836 um core), 44.2% placed
+R15  b006485    detail route  +0.460    0          +0.044     0        0         0.862        clean-clone make signoff on the current outline; 7,071 diodes; 3.42 ns insertion, 0.56 ns skew
+R15T f0e6708    clock tree    not read  not read   not read   not run  not run   not read     tree-stage trials T1 to T13 on R15's placement; sink target 3.196 ns, idle 14.9% estimated
 ==== ========== ============= ========= ========== ========== ======== ========= ============ ==================================================
 
-Records of the runs that decided something: ``r01_synthesis_script.rst``, ``r02_first_placement.rst``, ``r03_placement_after_repipelining.rst``, ``r04_setup_repair_and_first_route.rst``, ``r05_placement_with_scan_chains.rst``, ``r06_first_routed_run.rst``, ``r07_own_clock_distribution.rst``, ``r08_release_build.rst``, ``r09_routed_clock_tree.rst``, ``r10_eco_on_r06.rst``, ``r11_release_build.rst``, ``r12_eco_routing_trial.rst``, ``r13_release_build.rst``. Worst paths: ``r06_worst_paths.rst``, ``r08_worst_paths.rst``, ``r11_worst_paths.rst``, ``r13_worst_paths.rst``. ``signoff.csv`` is written by `signoff run --record` (run R13).
+Records of the runs that decided something: ``r01_synthesis_script.rst``, ``r02_first_placement.rst``, ``r03_placement_after_repipelining.rst``, ``r04_setup_repair_and_first_route.rst``, ``r05_placement_with_scan_chains.rst``, ``r06_first_routed_run.rst``, ``r07_own_clock_distribution.rst``, ``r08_release_build.rst``, ``r09_routed_clock_tree.rst``, ``r10_eco_on_r06.rst``, ``r11_release_build.rst``, ``r12_eco_routing_trial.rst``, ``r13_release_build.rst``, ``r15_release_build.rst``, ``r16_idle_power_tree.rst``. Worst paths: ``r06_worst_paths.rst``, ``r08_worst_paths.rst``, ``r11_worst_paths.rst``, ``r13_worst_paths.rst``. ``signoff.csv`` is written by `signoff run --record` (run R13).
 
 Rows at the tree or global route give setup after the tree and its repair. Rows at detailed route from R08 on give sign-off's slack on the extracted database, and the ECO rows (R10, R12) give the stage's estimate after repair and the router's violations when it stopped. R11's and R13's area is sign-off's cell_area figure. R04's global-route row gives the overflow of the first 30 rip-up iterations.
