@@ -17,18 +17,28 @@ set rcx_rules [dict create slow $::env(RCX_RULES) fast [string map {.max. .min.}
 if {[dict get $rcx_rules fast] eq $::env(RCX_RULES) || ![file exists [dict get $rcx_rules fast]]} {
     utl::error FLW 950 "No minimum extraction rules beside $::env(RCX_RULES)."
 }
-define_process_corner -ext_model_index 0 X
 
-# Placement estimates make the resizer re-estimate the nets it changes, and the extracted SPEF then
-# replaces them on every routed net. The database keeps no parasitics between extractions.
+# Extraction rewrites each wire as ordered paths through several vias, and the router reads every segment
+# past a path's first via on the layer that via reached. Its met2 read as met1 gave the 400,000 to 670,000
+# first-pass violations of runs R10 and R12. A second process therefore extracts a scratch copy, and this
+# session only reads the SPEF, so that its wires stay as the router wrote them. Placement estimates make
+# the resizer re-estimate the nets it changes, and the SPEF replaces them on every routed net.
 proc extract_corners {} {
+    set scratch $::env(OBJECTS_DIR)/eco_extract
+    write_db $scratch.odb
+    set script [open $scratch.tcl w]
+    puts $script "read_db $scratch.odb"
+    puts $script "define_process_corner -ext_model_index 0 X"
+    dict for {corner rules} $::rcx_rules {
+        puts $script "extract_parasitics -ext_model_file $rules"
+        puts $script "write_spef $::env(OBJECTS_DIR)/eco_$corner.spef"
+    }
+    close $script
+    exec {*}$::env(OPENROAD_CMD) -no_splash $scratch.tcl >& $::env(LOG_DIR)/5_4_eco_extract.log
+    file delete $scratch.odb
+
     estimate_parasitics -placement
     dict for {corner rules} $::rcx_rules {
-        extract_parasitics -ext_model_file $rules
-        write_spef $::env(OBJECTS_DIR)/eco_$corner.spef
-        foreach net [[ord::get_db_block] getNets] {
-            $net destroyParasitics
-        }
         read_spef -corner $corner $::env(OBJECTS_DIR)/eco_$corner.spef
     }
 }
@@ -109,41 +119,6 @@ proc drc_count {report} {
         close $file
     }
     return $count
-}
-
-# The router reads back a wire that turns at an extended point as one diagonal segment and stops with
-# DRT-1010, so such wires are removed first and their nets routed again on their guides.
-proc route_details {} {
-    set decoder [odb::dbWireDecoder]
-    set removed 0
-    foreach net [[ord::get_db_block] getNets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL" || [$net isSpecial]} {
-            continue
-        }
-        $decoder begin $wire
-        while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-            if {$op == $odb::dbWireDecoder_POINT_EXT} {
-                odb::dbWire_destroy $wire
-                incr removed
-                break
-            }
-        }
-    }
-    utl::report "$removed wires with extended points removed"
-
-    # The routed database keeps every net's guides, and the router lays each net that has guides again from
-    # scratch (run R10). Only nets without a wire keep theirs. With that, track assignment took 8,882 wires in
-    # place of 353,075, but the first pass still found 672,815 violations, as many as before (run R12).
-    set kept 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            $net clearGuides
-            incr kept
-        }
-    }
-    utl::report "$kept routed nets keep their wires"
-    detailed_route {*}$::route_args
 }
 
 proc timed {label command} {
@@ -255,7 +230,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
     }
     timed "Round $round detailed_route" {
-        route_details
+        detailed_route {*}$route_args
     }
     utl::report "Round $round: [drc_count $drc_report] DRT violations after detailed_route"
 
@@ -265,7 +240,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
         repair_antennas
         timed "Round $round antenna detailed_route" {
-            route_details
+            detailed_route {*}$route_args
         }
         incr antenna_rounds
         utl::report "Round $round: [drc_count $drc_report] DRT violations after antenna round $antenna_rounds"
