@@ -161,12 +161,18 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set cells_before [cell_states]
     set pins_before [net_pins]
 
+    # INCREMENTAL ROUTING
+    # The global router takes up a net only if its pins moved since routing started, so it starts before
+    # the repair. Buffer removal under incremental routing stopped with GRT-0703, since routes loaded from
+    # guides have no segment ends at the pins, so setup repair keeps every buffer.
+    global_route -start_incremental
+
     timed "Round $round repair_design" {
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint -verbose
     }
     report_figures "Round $round after repair_design (estimated)"
     timed "Round $round setup repair" {
-        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -verbose
+        repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -skip_buffer_removal -verbose
     }
     report_figures "Round $round after setup repair (estimated)"
     if {[sta::worst_slack -min] < 0} {
@@ -174,19 +180,6 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
             repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
         }
         report_figures "Round $round after hold repair (estimated)"
-    }
-
-    # INCREMENTAL ROUTING
-    # Buffer removal under incremental routing stopped with GRT-0703, since routes loaded from guides have no
-    # segment ends at the pins. Routing therefore starts after repair, and each net that repair changed is
-    # reconnected at one pin so that the router takes it up again.
-    global_route -start_incremental
-    foreach net [changed_nets $cells_before $pins_before] {
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm ne ""} {
-            $iterm disconnect
-            $iterm connect $net
-        }
     }
 
     # PLACEMENT
@@ -260,7 +253,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_electrical.rpt
+if {![design_is_routed -verbose]} {
     utl::error FLW 951 "The ECO left unrouted nets."
 }
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
