@@ -10,16 +10,16 @@ Each trial ran only the tree stage (``do-4_1_cts``, four threads) on R15's place
 
 Split by clock cell class (idle, tt, mW)::
 
-    class                         R15 tree est.   R15 routed   T8b est.   T13 est. (f0e6708)
-    branch buffers                7.44 (109)      6.68         7.52       5.72 (85)
-    ungated group buffers         2.92 (149)      2.94         2.92       2.49 (149, small ones clkbuf_8)
-    pads ahead of groups/branches 2.12 (611)      2.09         2.72       1.36 (295)
-    region, relay, trunk, express 1.77            1.60         1.47       2.03
-    clock gates                   0.56            0.56         0.56       0.56
-    buffers below the gates       0.62            0.60         0.01       0.01
-    flops (internal, leakage)     2.73            2.73         2.73       2.73
-    standard cells in total       18.22           17.26        17.99      14.96
-    share of full load            17.6%           16.7%        17.4%      14.9%
+    class                         R15 tree est.   R15 routed   T8b est.   T13 est. (f0e6708)  R16 routed (4610097)
+    branch buffers                7.44 (109)      6.68         7.52       5.72 (85)           5.71 (86)
+    ungated group buffers         2.92 (149)      2.94         2.92       2.49 (149)          2.51 (146)
+    pads ahead of groups/branches 2.12 (611)      2.09         2.72       1.36 (295)          1.35 (289)
+    region, relay, trunk, express 1.77            1.60         1.47       2.03                1.56
+    clock gates                   0.56            0.56         0.56       0.56                0.56
+    buffers below the gates       0.62            0.60         0.01       0.01                0.01
+    flops (internal, leakage)     2.73            2.73         2.73       2.73                2.74
+    standard cells in total       18.22           17.26        17.99      14.96               14.59
+    share of full load            17.6%           16.7%        17.4%      14.9%               14.4%
 
 Trials
 ------
@@ -54,4 +54,4 @@ The fix that kept the delay is to let a group ride the wire of the nearest gate 
 
 Not done: a gate on the ungated groups. The spec keeps macro clock pins and their port registers ungated, and those flops (about 600, 2.7 mW with the rest of the flops' own power) are the main part of what is left. Clock wires with a wider spacing rule were not tried, since the global route hook removes non-default rules from clock nets, on which incremental routing in antenna repair had stopped with GRT-0183.
 
-The routed result of commit 4610097 is in ``r16_release_build.rst``.
+R16, the clean-checkout build of commit 4610097 (these hooks and the global route repair of the next record), read 14.4% on its routed layout (idle 14.59 mW, full load 101.12 mW), with 3.422 ns of insertion, 0.516 ns of skew and 1.17% hold buffers on the same run (``r16_release_build.rst``). The buffers below the gates fell from 0.60 mW in R15 to 0.01 mW, which was not traced to its cells.
