@@ -30,8 +30,11 @@ R13  f0cb3b0    detail route  +0.411    0          +0.097     0        0        
 R14  8f42f2f    placement     -0.005    0          not run    not run  not run   not read     CI rehearsal, outline derived again (2,754 x 1,836 um core), 44.2% placed
 R15  b006485    detail route  +0.460    0          +0.044     0        0         0.862        clean-clone make signoff on the current outline; 7,071 diodes; 3.42 ns insertion, 0.56 ns skew
 R15T f0e6708    clock tree    not read  not read   not read   not run  not run   not read     tree-stage trials T1 to T13 on R15's placement; sink target 3.196 ns, idle 14.9% estimated
+R16  4610097    clock tree    not read  not read   repaired   not run  not run   not read     groups on gate branches, pads behind gates and delay-cell pads; target 3.279 ns
+R16  4610097    detail route  +0.448    0          +0.074     0        0         0.863        clean-clone make signoff; 6,330 diodes; 3.42 ns insertion, 0.52 ns skew, idle 14.4%
+R17  40b2612    ECO           +0.458    0          +0.044     n/a      0         0.862        R15's routed database; 17 cells changed, router 495 to 0, eco sign-off passes but record
 ==== ========== ============= ========= ========== ========== ======== ========= ============ ==================================================
 
-Records of the runs that decided something: ``r01_synthesis_script.rst``, ``r02_first_placement.rst``, ``r03_placement_after_repipelining.rst``, ``r04_setup_repair_and_first_route.rst``, ``r05_placement_with_scan_chains.rst``, ``r06_first_routed_run.rst``, ``r07_own_clock_distribution.rst``, ``r08_release_build.rst``, ``r09_routed_clock_tree.rst``, ``r10_eco_on_r06.rst``, ``r11_release_build.rst``, ``r12_eco_routing_trial.rst``, ``r13_release_build.rst``, ``r15_release_build.rst``, ``r16_idle_power_tree.rst``. Worst paths: ``r06_worst_paths.rst``, ``r08_worst_paths.rst``, ``r11_worst_paths.rst``, ``r13_worst_paths.rst``. ``signoff.csv`` is written by `signoff run --record` (run R13).
+Records of the runs that decided something: ``r01_synthesis_script.rst``, ``r02_first_placement.rst``, ``r03_placement_after_repipelining.rst``, ``r04_setup_repair_and_first_route.rst``, ``r05_placement_with_scan_chains.rst``, ``r06_first_routed_run.rst``, ``r07_own_clock_distribution.rst``, ``r08_release_build.rst``, ``r09_routed_clock_tree.rst``, ``r10_eco_on_r06.rst``, ``r11_release_build.rst``, ``r12_eco_routing_trial.rst``, ``r13_release_build.rst``, ``r15_release_build.rst``, ``r16_idle_power_tree.rst``, ``r16_bench_assertions.rst``, ``r16_release_build.rst``, ``r17_eco_routing.rst``. Worst paths: ``r06_worst_paths.rst``, ``r08_worst_paths.rst``, ``r11_worst_paths.rst``, ``r13_worst_paths.rst``, ``r16_worst_paths.rst``. ``signoff.csv`` is written by `signoff run --record` (run R16).
 
-Rows at the tree or global route give setup after the tree and its repair. Rows at detailed route from R08 on give sign-off's slack on the extracted database, and the ECO rows (R10, R12) give the stage's estimate after repair and the router's violations when it stopped. R11's and R13's area is sign-off's cell_area figure. R04's global-route row gives the overflow of the first 30 rip-up iterations.
+Rows at the tree or global route give setup after the tree and its repair. Rows at detailed route from R08 on give sign-off's slack on the extracted database, and the ECO rows give the stage's estimate after repair and the router's violations when it stopped (R10, R12), or sign-off's slack and the router's final count (R17). R11's and R13's area is sign-off's cell_area figure. R04's global-route row gives the overflow of the first 30 rip-up iterations.
