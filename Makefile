@@ -5,7 +5,9 @@ SIGNOFF_CONFIG := signoff/chitina_dcs.toml
 
 include flow/flow.mk
 include flow/eco.mk
-CHECKS_RESULTS = $(FLOW_RESULTS)
+
+# The ECO stage's database is the final one, which sign-off and the own checks read.
+CHECKS_RESULTS = $(ECO_RESULTS)
 CHECKS_LOGS = $(FLOW_WORK)/logs/sky130hd/chitina_dcs/base
 IDLE_POWER_SRAM_LIB = $(FLOW_VIEWS)/lib
 include scripts/checks.mk
@@ -40,17 +42,17 @@ check-chains:
 	CHECK_CHAINS_ODB=$(abspath $(CHECK_CHAINS_ODB)) openroad -no_init -no_splash -exit scripts/check_chains.tcl
 
 scan-shift:
-	$(PYTHON) scripts/scan_shift_sim.py --netlist $(FLOW_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.txt \
+	$(PYTHON) scripts/scan_shift_sim.py --netlist $(ECO_RESULTS)/6_final.v --chains $(FLOW_RESULTS)/scan_chains.txt \
 	    --out build/checks/scan_shift
 
 # CLOCK TREE
 clock-report:
-	CLOCK_REPORT_ODB=$(FLOW_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(FLOW_RESULTS)/6_final.spef CLOCK_REPORT_VIEWS=$(FLOW_VIEWS) \
+	CLOCK_REPORT_ODB=$(ECO_RESULTS)/6_final.odb CLOCK_REPORT_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_REPORT_VIEWS=$(FLOW_VIEWS) \
 	    openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
 # SRAM INPUT SLEW
 macro-pin-slew:
-	MACRO_PIN_SLEW_ODB=$(FLOW_RESULTS)/6_final.odb MACRO_PIN_SLEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	MACRO_PIN_SLEW_ODB=$(ECO_RESULTS)/6_final.odb MACRO_PIN_SLEW_SPEF=$(ECO_RESULTS)/6_final.spef \
 	    openroad -no_init -no_splash -exit scripts/macro_pin_slew.tcl
 
 # WORST PATHS
@@ -64,13 +66,13 @@ path-excerpts:
 # FULL SIGN-OFF
 # Every check runs even when an earlier one fails, and the target fails if any of them did.
 own-checks:
-	$(MAKE) -k check-floorplan CHECK_FLOORPLAN_ODB=$(FLOW_RESULTS)/6_final.odb check-chains CHECK_CHAINS_ODB=$(FLOW_RESULTS)/6_final.odb \
+	$(MAKE) -k check-floorplan CHECK_FLOORPLAN_ODB=$(ECO_RESULTS)/6_final.odb check-chains CHECK_CHAINS_ODB=$(ECO_RESULTS)/6_final.odb \
 	    scan-shift clock-report macro-pin-slew hold-share idle-power four-state
 
-# The hand-off views, sign-off and own checks all run even when one of them fails.
+# The flow ends with the ECO stage. The hand-off views, sign-off and own checks all run even when one of them fails.
 SIGNOFF_THREADS ?= 8
 
-signoff: finish
+signoff: eco
 	status=0; \
 	$(MAKE) handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record || status=1; \

@@ -2,7 +2,6 @@
 
 # ECO ON THE ROUTED DATABASE
 # The eco variant starts from the base variant's routed database, and the stock finish steps complete it.
-ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/chitina_dcs/eco
 ECO_ROUNDS ?= 1
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco ECO_BASE_RESULTS=$(FLOW_RESULTS) ECO_ROUNDS=$(ECO_ROUNDS)
 

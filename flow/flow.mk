@@ -8,6 +8,7 @@ FLOW_RTL ?= $(sort $(wildcard $(FLOW_PROJECT)/rtl/*.sv))
 
 FLOW_WORK = $(abspath $(FLOW_BUILD))
 FLOW_RESULTS = $(FLOW_WORK)/results/sky130hd/chitina_dcs/base
+ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/chitina_dcs/eco
 FLOW_VIEWS = $(FLOW_WORK)/views
 # The platform sets RCX_RULES to its own pattern file after reading config.mk, so the kit's extraction
 # rules, which sign-off uses, are given on the command line.
@@ -102,13 +103,14 @@ $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb
 finish: $(FLOW_RESULTS)/6_final.gds
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, netlist, SDC by mode, and Liberty and SPEF for each corner.
+# GDS, abstract LEF, netlist, SDC by mode, and Liberty and SPEF for each corner, all from the ECO stage's
+# database, which is the final one.
 FLOW_HANDOFF = $(FLOW_WORK)/handoff
 HANDOFF_CORNERS = slow typical fast
 
-$(FLOW_HANDOFF)/chitina_dcs.lef: $(FLOW_RESULTS)/6_final.gds $(FLOW_MK_DIR)/handoff.tcl
-	$(foreach corner,$(HANDOFF_CORNERS),$(ORFS) run RUN_SCRIPT=$(FLOW_MK_DIR)/handoff.tcl RUN_LOG_NAME_STEM=7_handoff_$(corner) \
-	    HANDOFF_CORNER=$(corner) HANDOFF_DIR=$(FLOW_HANDOFF) &&) true
+$(FLOW_HANDOFF)/chitina_dcs.lef: $(ECO_RESULTS)/6_final.gds $(FLOW_MK_DIR)/handoff.tcl
+	$(foreach corner,$(HANDOFF_CORNERS),$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_MK_DIR)/handoff.tcl \
+	    RUN_LOG_NAME_STEM=7_handoff_$(corner) HANDOFF_CORNER=$(corner) HANDOFF_DIR=$(FLOW_HANDOFF) &&) true
 
 handoff: $(FLOW_HANDOFF)/chitina_dcs.lef
 

@@ -2,7 +2,7 @@ CHECKS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 CHECKS_PROJECT := $(abspath $(CHECKS_DIR)/..)
 
 PYTHON ?= /usr/bin/python3
-CHECKS_RESULTS ?= $(CHECKS_PROJECT)/build/flow/results/sky130hd/chitina_dcs/base
+CHECKS_RESULTS ?= $(CHECKS_PROJECT)/build/flow/results/sky130hd/chitina_dcs/eco
 CHECKS_LOGS ?= $(CHECKS_PROJECT)/build/flow/logs/sky130hd/chitina_dcs/base
 CHECKS_BUILD ?= $(CHECKS_PROJECT)/build/checks
 CHECKS_THREADS ?= 3

@@ -5,12 +5,21 @@ related_clocks = [["core_clk", "axi_clk"]]
 
 [vars]
 flow = "build/flow"                # the flow's WORK_HOME, FLOW_BUILD in flow/flow.mk
-variant = "base"                   # the flow variant of the routed database
+variant = "eco"                    # the final database, written by the ECO stage from the base variant's
 
 [files]
 synth = "$flow/results/sky130hd/chitina_dcs/base/1_2_yosys.v"
 odb = "$flow/results/sky130hd/chitina_dcs/$variant/6_final.odb"
 gds = "$flow/results/sky130hd/chitina_dcs/$variant/6_final.gds"
+
+# ECO
+# The stage only resizes and buffers, reroutes the nets it touched and adds diodes. Met5 and via4 carry only
+# the power grid, since signal routing ends at met4. With -D variant=base the routed database before the ECO
+# is judged against itself here.
+[frozen]
+start = "$flow/results/sky130hd/chitina_dcs/base/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["met5", "via4"]
 
 [timing]
 max_slew_ns = 1.5                # set_max_transition in both SDCs, the cells' Liberty limit

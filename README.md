@@ -46,8 +46,7 @@ Closed: the specification (`doc/spec.rst`), the interface description (`doc/inte
 
 Open, with each miss in `signoff/pending`:
 
-- Slew and capacitance on R16: 81 slew and 7 capacitance pins at ss and one SRAM read output over its own limit at tt and ff. The repair at global route with the diodes in place buffered 37 nets on placement estimates, which the routed wires and 95 later diodes exceeded. The ECO stage, which mended the same class on R15, has not yet run on R16, and `make signoff` does not yet run the ECO and its sign-off configuration.
-- The eco sign-off configuration (`signoff/chitina_dcs_eco.toml`) has no row in `runs/signoff.csv` yet, so its verdict fails on the record check alone until it runs once with `--record`.
+- Slew and capacitance on R16: 81 slew and 7 capacitance pins at ss and one SRAM read output over its own limit at tt and ff. The repair at global route with the diodes in place buffered 37 nets on placement estimates, which the routed wires and 95 later diodes exceeded. The ECO stage, which mended the same class on R15, has not yet run on R16. From this commit on, `make signoff` ends the flow with the ECO stage, and sign-off, the hand-off views and the own checks read its database. `signoff/chitina_dcs.toml` judges that database with a [frozen] table against the routed database before the ECO, so `runs/signoff.csv` needs a new record from such a run.
 - The antenna margin is a flat 30%, and global routing still places 6,300 to 7,100 diodes. Deriving the margin needs each net's global-route ratios beside the routed ones, which was not done.
 - The rtl check's pass rests partly on random runs (244 of 31,644 points).
 - Two mutants survive in control logic (the fit sums' reset clear and one term of a clock-gate enable in the line unit). Neither is observable at the ports under the specification, and the bench may not reach inside the design (`runs/r16_bench_assertions.rst`).
@@ -74,9 +73,9 @@ The test command, which CI runs through `.ci/run` (a rehearsal in a fresh clone 
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | all of the above, with `signoff run --only lock,design,bench,coverage,mutants` |
 | `make finish`, `make handoff` | clock tree, routing and GDS, then the hand-off views (LEF, Liberty and SPEF for each corner, netlist, SDC) |
-| `make eco` | the ECO stage on the routed database, written as the flow's eco variant (routed clean on R15, run R17) |
+| `make eco` | the ECO stage on the routed database, written as the flow's eco variant, which is the final database (routed clean on R15, run R17) |
 | `make path-excerpts` | the worst setup and hold paths of each mode and corner from the last full sign-off run |
-| `make signoff` | everything above to GDS, then `signoff run` in full and our own checks |
+| `make signoff` | everything above to GDS and the ECO stage, then `signoff run` in full on the ECO stage's database and our own checks on it (`signoff run signoff/chitina_dcs.toml -D variant=base` judges the database before the ECO) |
 | `make four-state`, `make idle-power`, `make hold-share`, `make scan-shift`, `make clock-report`, `make macro-pin-slew` | our own checks for the targets that signoff does not measure (the last holds SRAM inputs to 0.5 ns) |
 
 The reference model (`model/chitina_model.py`) computes every formula of the specification with exact integers, and `model/check_model.py` compares it with floating-point transforms, CORDIC references and known fits, including a drift through a turn and a converter offset.
