@@ -104,15 +104,35 @@ finish: $(FLOW_RESULTS)/6_final.gds
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, netlist, SDC by mode, and Liberty and SPEF for each corner, all from the ECO stage's
-# database, which is the final one.
+# database, which is the final one. The SDC sessions read the slow session's SPEF, so they run last.
 FLOW_HANDOFF = $(FLOW_WORK)/handoff
 HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func shift
+HANDOFF_ORFS = $(ORFS) FLOW_VARIANT=eco run HANDOFF_DIR=$(FLOW_HANDOFF)
+HANDOFF_LOGS = $(FLOW_WORK)/logs/sky130hd/chitina_dcs/eco
 
-$(FLOW_HANDOFF)/chitina_dcs.lef: $(ECO_RESULTS)/6_final.gds $(FLOW_MK_DIR)/handoff.tcl
-	$(foreach corner,$(HANDOFF_CORNERS),$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_MK_DIR)/handoff.tcl \
-	    RUN_LOG_NAME_STEM=7_handoff_$(corner) HANDOFF_CORNER=$(corner) HANDOFF_DIR=$(FLOW_HANDOFF) &&) true
+$(FLOW_WORK)/handoff.done: $(ECO_RESULTS)/6_final.gds $(FLOW_MK_DIR)/handoff.tcl $(FLOW_MK_DIR)/handoff_sdc.tcl \
+    $(foreach mode,$(HANDOFF_MODES),$(FLOW_PROJECT)/constraints/$(mode).sdc) $(FLOW_PROJECT)/constraints/skew_schedule.tcl
+	rm -rf $@ $(FLOW_HANDOFF)
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_ORFS) RUN_SCRIPT=$(FLOW_MK_DIR)/handoff.tcl \
+	    RUN_LOG_NAME_STEM=7_handoff_$(corner) HANDOFF_CORNER=$(corner) &&) true
+	$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_ORFS) RUN_SCRIPT=$(FLOW_MK_DIR)/handoff_sdc.tcl \
+	    RUN_LOG_NAME_STEM=7_handoff_sdc_$(mode) HANDOFF_MODE=$(mode) &&) true
+	touch $@
 
-handoff: $(FLOW_HANDOFF)/chitina_dcs.lef
+# READ-BACK
+# Each view is read by the tool that consumes it on every call, so that a view that fails never passes on
+# a second run. The SDCs and the netlist are read with the slow cell library and the SRAM views.
+HANDOFF_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+    $(filter %.lib,$(FLOW_VIEW_FILES))
+HANDOFF_THREADS ?= 3
+
+handoff: $(FLOW_WORK)/handoff.done
+	$(HANDOFF_ORFS) RUN_SCRIPT=$(FLOW_PROJECT)/scripts/readback_views.tcl RUN_LOG_NAME_STEM=7_readback_views
+	HANDOFF_DIR=$(FLOW_HANDOFF) HANDOFF_LIBS="$(HANDOFF_LIBS)" yosys -q -l $(HANDOFF_LOGS)/7_readback_netlist.log \
+	    -c $(FLOW_PROJECT)/scripts/readback_netlist.tcl
+	$(foreach mode,$(HANDOFF_MODES),HANDOFF_DIR=$(FLOW_HANDOFF) HANDOFF_MODE=$(mode) HANDOFF_LIBS="$(HANDOFF_LIBS)" \
+	    sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit $(FLOW_PROJECT)/scripts/readback_sdc.tcl &&) true
 
 # CHECKS
 check-place:

@@ -27,12 +27,10 @@ read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 write_timing_model -library_name chitina_dcs_$name $out/chitina_dcs_$name.lib
 
-# ABSTRACT, NETLIST AND CONSTRAINTS
+# ABSTRACT, NETLIST AND LAYOUT
+# The SDC of each mode is written by a session of its own.
 if {$corner eq "typical"} {
     write_abstract_lef -bloat_occupied_layers $out/chitina_dcs.lef
     write_verilog -remove_cells [find_physical_only_masters] $out/chitina_dcs.v
-    file copy -force $::env(PROJECT_DIR)/constraints/func.sdc $out/chitina_dcs_func.sdc
-    file copy -force $::env(PROJECT_DIR)/constraints/shift.sdc $out/chitina_dcs_shift.sdc
-    file copy -force $::env(PROJECT_DIR)/constraints/skew_schedule.tcl $out/chitina_dcs_skew_schedule.tcl
     file copy -force $::env(RESULTS_DIR)/6_final.gds $out/chitina_dcs.gds
 }
