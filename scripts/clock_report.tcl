@@ -139,22 +139,43 @@ if {$untreed} {
 }
 
 # SCHEDULE
+# Every pattern of an entry must match a clock sink, and no sink may sit in two entries.
 set scheduled {}
+set members_of {}
 foreach entry $skew_schedule {
-    set members {}
-    foreach pin [get_pins -quiet [dict get $entry pins]] {
-        set name [get_full_name $pin]
-        if {![dict exists $sinks $name]} {
-            fail "schedule entry [dict get $entry name]: $name is no clock sink"
+    foreach key {name pins offset_ns path reason} {
+        if {![dict exists $entry $key]} {
+            fail "schedule entry [expr {[dict exists $entry name] ? [dict get $entry name] : $entry}] has no $key"
         }
-        dict set scheduled $name [dict get $entry name]
-        lappend members $name
     }
-    if {![llength $members]} {
-        fail "schedule entry [dict get $entry name] matches no pin"
+    set entry_name [dict get $entry name]
+    if {[dict exists $members_of $entry_name]} {
+        fail "schedule entry $entry_name is listed twice"
     }
-    dict set members_of [dict get $entry name] $members
+    if {![string is double -strict [dict get $entry offset_ns]]} {
+        fail "schedule entry $entry_name: offset [dict get $entry offset_ns] is no number"
+    }
+    set members {}
+    foreach pattern [dict get $entry pins] {
+        set pins [get_pins -quiet $pattern]
+        if {![llength $pins]} {
+            fail "schedule entry $entry_name: $pattern matches no pin"
+        }
+        foreach pin $pins {
+            set name [get_full_name $pin]
+            if {![dict exists $sinks $name]} {
+                fail "schedule entry $entry_name: $name is no clock sink"
+            }
+            if {[dict exists $scheduled $name]} {
+                fail "schedule entry $entry_name: $name is also in [dict get $scheduled $name]"
+            }
+            dict set scheduled $name $entry_name
+            lappend members $name
+        }
+    }
+    dict set members_of $entry_name $members
 }
+puts "clock_report: [llength $skew_schedule] schedule entries over [dict size $scheduled] sinks"
 
 # ORDINARY FLOPS
 set ordinary {}
