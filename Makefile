@@ -11,6 +11,7 @@ CHECKS_RESULTS = $(ECO_RESULTS)
 CHECKS_LOGS = $(FLOW_WORK)/logs/sky130hd/chitina_dcs/base
 IDLE_POWER_SRAM_LIB = $(FLOW_VIEWS)/lib
 include scripts/checks.mk
+include scripts/integration.mk
 
 # REFERENCE MODEL
 model-check:
@@ -69,7 +70,8 @@ own-checks:
 	$(MAKE) -k check-floorplan CHECK_FLOORPLAN_ODB=$(ECO_RESULTS)/6_final.odb check-chains CHECK_CHAINS_ODB=$(ECO_RESULTS)/6_final.odb \
 	    scan-shift clock-report macro-pin-slew hold-share idle-power four-state
 
-# The flow ends with the ECO stage. The hand-off views, sign-off and own checks all run even when one of them fails.
+# The flow ends with the ECO stage. The hand-off views, sign-off, own checks and integration figures all run even when
+# one of them fails.
 SIGNOFF_THREADS ?= 8
 
 signoff: eco
@@ -77,4 +79,5 @@ signoff: eco
 	$(MAKE) handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) integration-figures || status=1; \
 	exit $$status

@@ -121,6 +121,40 @@ proc drc_count {report} {
     return $count
 }
 
+# Nets over a capacitance limit or within a margin of the slew limit, each with its driving pin. The margin
+# covers the coupling that rerouted neighbours add: on R16 the bits of a bus next to the buffered ones came
+# out 0.02 ns over after routing. Clock nets are left to the tree.
+proc overloaded_nets {slew_margin} {
+    set report $::env(REPORTS_DIR)/5_4_eco_overloaded.rpt
+    set_max_transition [expr {$::design_max_slew * (1.0 - $slew_margin / 100.0)}] [current_design]
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set_max_transition $::design_max_slew [current_design]
+    set file [open $report]
+    set lines [split [read $file] \n]
+    close $file
+    set nets [dict create]
+    foreach line $lines {
+        if {![string match "*(VIOLATED)" $line]} {
+            continue
+        }
+        set pin [sta::find_pin [lindex $line 0]]
+        if {$pin eq "NULL" || $pin eq ""} {
+            utl::error FLW 953 "No pin [lindex $line 0] for the violation \"$line\"."
+        }
+        set net [sta::sta_to_db_net [$pin net]]
+        if {[$net getSigType] eq "CLOCK" || [dict exists $nets [$net getName]]} {
+            continue
+        }
+        set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+        if {[llength $drivers] != 1 || [llength [$net getBTerms]]} {
+            utl::warn FLW 954 "Net [$net getName] over its limit has no single driving cell pin, and is left alone."
+            continue
+        }
+        dict set nets [$net getName] [list [$pin net] [lindex $drivers 0]]
+    }
+    return $nets
+}
+
 proc timed {label command} {
     set start [clock seconds]
     uplevel 1 $command
@@ -152,6 +186,8 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 # gave up to 0.9 ns more setup slack than extraction.
 set slew_margin 10
 set cap_margin 10
+set overload_margin 10
+set design_max_slew 1.5  ;# set_max_transition of both SDCs
 set setup_margin 0.1
 set hold_margin 0.05
 
@@ -167,10 +203,26 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     # guides have no segment ends at the pins, so setup repair keeps every buffer.
     global_route -start_incremental
 
+    # OVERLOADED NETS
+    # The resizer buffers a net by its own wire estimate, which misses the diodes and detours of the routed
+    # wire, so on R16 it only resized drivers and the routed nets stayed over. Each net over its limit on the
+    # extracted parasitics, or within the margin of its slew limit, therefore first gets a buffer beside its
+    # driver that takes over every load, the diodes included. This runs before repair_design, since the
+    # resizer's changes put its nets back on placement estimates, which hide the overload.
+    dict for {name net_driver} [overloaded_nets $overload_margin] {
+        lassign $net_driver net driver
+        lassign [$driver getAvgXY] found x y
+        insert_buffer -buffer_cell $::env(ECO_OVERLOAD_BUFFER) -net $net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name eco_overload -net_name eco_overload
+        utl::report "Round $round: buffered $name behind [[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    }
+    report_figures "Round $round after buffering overloaded nets (estimated)"
+
     timed "Round $round repair_design" {
         repair_design -slew_margin $slew_margin -cap_margin $cap_margin -match_cell_footprint -verbose
     }
     report_figures "Round $round after repair_design (estimated)"
+
     timed "Round $round setup repair" {
         repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -match_cell_footprint -skip_buffer_removal -verbose
     }
@@ -246,8 +298,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
     timed "Round $round extraction" extract_corners
     report_figures "Round $round extracted"
-    if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
-        && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0} {
+    if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && [dict size [overloaded_nets 0]] == 0} {
         break
     }
 }
