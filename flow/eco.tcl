@@ -213,7 +213,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         lassign $net_driver net driver
         lassign [$driver getAvgXY] found x y
         insert_buffer -buffer_cell $::env(ECO_OVERLOAD_BUFFER) -net $net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-            -buffer_name eco_overload -net_name eco_overload
+            -buffer_name eco_overload_buffer -net_name eco_overload_net
         utl::report "Round $round: buffered $name behind [[$driver getInst] getName]/[[$driver getMTerm] getName]"
     }
     report_figures "Round $round after buffering overloaded nets (estimated)"
