@@ -246,6 +246,121 @@ Each tree is rooted at its ``clock_mux`` below the clock pins. Every clock gate 
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They sit at the leaves, one for each bank of at most 64 flops, enabled by the bank's valid. A bank with a synchronous reset includes the reset in its enable. No gate sits at a tree root. Macro clock pins and their port registers stay ungated, and an idle macro is deselected by its chip select. With acquisition stopped and core_clk running, every datapath bank is gated, and standard-cell power must stay at most 15% of full load. Idle is measured over 2,048 core_clk cycles from 400 cycles after both resets are released, with the block configured and stopped and the host reading configuration registers every 60 cycles, and full load over 2,048 cycles of the sustained workload from its second fit, each at tt with the parasitics of the layout.
 
+Skew schedule
+-------------
+
+The schedule in ``constraints/skew_schedule.tcl`` lists no offset, so every macro clock pin and port register is clocked with the ordinary flops. The tables below show where an offset would move margin, and why the one derived from them is not applied.
+
+A macro launches its read data on the falling edge of its clock, half a cycle before the read register captures it, so a read path has more than 3 ns of setup slack and 6 ns of hold slack. Its inputs are captured on the rising edge. The addresses and selects (addr0, csb0, web0, addr1, csb1), and the write data of the tables, come straight from port registers, so such a write path has about 9 ns of setup slack and only the hold margin that the tree and the hold repair leave it. The delay macros take their write data from the butterfly. The loop of each delay macro runs from the read register through the subtract to din0 in one cycle, and keeps more than 2 ns of setup slack without an offset. Wmask0 is tied high, so it has no path.
+
+Paths without an offset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tables are from the routed layout of run R16, which has no offset scheduled, with sign-off's extracted parasitics. Each corner was timed in its own session in functional mode, as sign-off times it: 5% OCV on cells and nets, the macros' corner derates and propagated clocks. Setup is at ss_100C_1v60 and hold at ff_n40C_1v95. Hold at ss is not shorter than hold at ff on any of these paths.
+
+Clock arrivals are late rising edges at ss, given as the offset from the mean of the 10,595 ordinary flops (3.176 ns). Those flops spread from -0.269 to +0.248 ns.
+
+An offset d at a macro's clock pins moves its read launch and its input capture by the same amount. The setup slack of a read path changes by -d and its hold slack by +d, and the setup slack of a write or loop path changes by +d and its hold slack by -d. Paths into the write port registers and out of the read registers do not move, since the port registers are not offset. At ff an offset is taken as 0.37 of its value at ss, the ratio of the ordinary flops' mean arrivals at the two corners (1.167 and 3.176 ns). A candidate of d = -0.40 ns at ss therefore moves hold at ff by about 0.15 ns. The last two columns give each path's slack with that candidate.
+
+Every path is the worst of its group, named by its launch and capture pins inside the macro's wrapper. Slacks are in ns.
+
+Window table (``u_window/u_table``): clk0 at +0.118 ns, clk1 at -0.218 ns. The 51 write port registers arrive at -0.182 to +0.149 ns and the 48 read registers at -0.162 to +0.229 ns.
+
+=================== =========================== ====== ============================== ====== ======= =======
+path                worst setup                 setup  worst hold                     hold   setup   hold
+                                                at ss                                 at ff  d=-0.40 d=-0.40
+=================== =========================== ====== ============================== ====== ======= =======
+read                dout0[7] > rdata0[7]        +3.361 dout1[11] > rdata1[11]         +6.127 +3.761  +5.980
+write               addr1_q[7] > addr1[7]       +9.407 din0[12] > din0[12]            +0.091 +9.007  +0.238
+into port registers scan_in[0] > web0_q         +3.050 stage_last[1] > csb1_q         +0.200 +3.050  +0.200
+from read registers rdata1[0] > product_low[21] +0.843 rdata1[2] > scan_lockup_0_1372 +0.201 +0.843  +0.201
+=================== =========================== ====== ============================== ====== ======= =======
+
+Stage 1 delay (``u_fft/u_delay256``): clk0 at +0.064 ns, clk1 at +0.083 ns. The 19 write port registers arrive at -0.083 to +0.085 ns and the 13 read registers at -0.082 to -0.026 ns.
+
+=================== ====================== ====== =========================== ====== ======= =======
+path                worst setup            setup  worst hold                  hold   setup   hold
+                                           at ss                              at ff  d=-0.40 d=-0.40
+=================== ====================== ====== =========================== ====== ======= =======
+read                dout1[19] > rdata1[19] +4.234 dout1[18] > rdata1[18]      +6.245 +4.634  +6.098
+write               addr0_q[3] > addr0[3]  +9.441 addr1_q[7] > addr1[7]       +0.200 +9.041  +0.347
+loop                rdata1[23] > din0[19]  +2.530 rdata1[28] > din0[31]       +0.725 +2.130  +0.872
+write data          halve > din0[9]        +5.841 input_re[12] > din0[31]     +0.360 +5.441  +0.508
+into port registers scan_in[2] > web0_q    +3.203 stage_first[2] > addr0_q[0] +0.210 +3.203  +0.210
+from read registers rdata1[22] > out_re[4] +3.316 rdata1[28] > core_ready     +0.172 +3.316  +0.172
+=================== ====================== ====== =========================== ====== ======= =======
+
+Stage 2 delay (``u_fft/u_delay128``): clk0 at +0.053 ns, clk1 at -0.113 ns. The 19 write port registers arrive at -0.159 to +0.078 ns and the 26 read registers at -0.097 to +0.077 ns.
+
+=================== ============================= ====== ============================== ====== ======= =======
+path                worst setup                   setup  worst hold                     hold   setup   hold
+                                                  at ss                                 at ff  d=-0.40 d=-0.40
+=================== ============================= ====== ============================== ====== ======= =======
+read                dout1[2] > rdata1[2]          +3.349 dout1[22] > rdata1[22]         +6.213 +3.749  +6.066
+write               addr1_q[7] > addr1[7]         +9.128 csb0_q > csb0                  +0.244 +8.728  +0.391
+loop                rdata1[20] > din0[27]         +2.265 rdata1[12] > din0[13]          +0.588 +1.865  +0.735
+write data          position[1] > din0[12]        +4.574 input_re[9] > din0[25]         +0.402 +4.174  +0.549
+into port registers scan_lockup_5_56 > addr1_q[0] +3.832 addr1_q[2] > addr0_q[2]        +0.259 +3.832  +0.259
+from read registers rdata1[17] > out_re[4]        +2.345 rdata1[2] > scan_lockup_4_1347 +0.293 +2.345  +0.293
+=================== ============================= ====== ============================== ====== ======= =======
+
+Twiddle table (``u_fft/u_twiddle``): clk0 at -0.064 ns, clk1 at -0.136 ns. The 51 write port registers arrive at -0.197 to +0.004 ns and the 64 read registers at -0.153 to +0.004 ns.
+
+=================== ============================ ====== ============================= ====== ======= =======
+path                worst setup                  setup  worst hold                    hold   setup   hold
+                                                 at ss                                at ff  d=-0.40 d=-0.40
+=================== ============================ ====== ============================= ====== ======= =======
+read                dout0[2] > rdata0[2]         +3.529 dout0[27] > rdata0[27]        +6.189 +3.929  +6.042
+write               din0[1] > din0[1]            +9.004 din0[28] > din0[28]           +0.234 +8.604  +0.381
+into port registers req_addr[9] > web0_q         +1.835 exponent[4] > addr1_q[4]      +0.175 +1.835  +0.175
+from read registers rdata0[19] > twiddle_sin[16] +2.327 rdata0[22] > scan_lockup_6_66 +0.235 +2.327  +0.235
+=================== ============================ ====== ============================= ====== ======= =======
+
+Bin buffer (``u_rotacc/u_bins``): clk0 at -0.039 ns, clk1 at +0.045 ns. The 53 write port registers arrive at -0.108 to +0.060 ns and the 32 read registers at -0.068 to +0.037 ns.
+
+=================== =============================== ====== =============================== ====== ======= =======
+path                worst setup                     setup  worst hold                      hold   setup   hold
+                                                    at ss                                  at ff  d=-0.40 d=-0.40
+=================== =============================== ====== =============================== ====== ======= =======
+read                dout1[13] > rdata1[13]          +4.206 dout1[4] > rdata1[4]            +6.223 +4.606  +6.076
+write               csb1_q > csb1                   +9.558 addr1_q[0] > addr1[0]           +0.179 +9.158  +0.326
+into port registers scan_lockup_2_1449 > din0[19]   +4.042 input_k[2] > addr0_q[2]         +0.181 +4.042  +0.181
+from read registers rdata1[30] > scan_lockup_4_1203 +3.816 rdata1[29] > scan_lockup_3_1250 +0.202 +3.816  +0.202
+=================== =============================== ====== =============================== ====== ======= =======
+
+I accumulators (``u_rotacc/u_accum_i``): clk0 at +0.107 ns, clk1 at -0.061 ns. The 51 write port registers arrive at -0.149 to +0.107 ns and the 32 read registers at -0.010 to +0.017 ns.
+
+=================== ========================= ====== ============================== ====== ======= =======
+path                worst setup               setup  worst hold                     hold   setup   hold
+                                              at ss                                 at ff  d=-0.40 d=-0.40
+=================== ========================= ====== ============================== ====== ======= =======
+read                dout1[9] > rdata1[9]      +4.237 dout1[11] > rdata1[11]         +6.181 +4.637  +6.034
+write               din0[8] > din0[8]         +8.964 csb0_q > csb0                  +0.126 +8.564  +0.273
+into port registers accum_write_k[0] > csb1_q +1.613 addr0_q[1] > addr1_q[2]        +0.230 +1.613  +0.230
+from read registers rdata1[6] > sum_i[30]     +3.545 rdata1[2] > scan_lockup_4_1250 +0.248 +3.545  +0.248
+=================== ========================= ====== ============================== ====== ======= =======
+
+Q accumulators (``u_rotacc/u_accum_q``): clk0 at -0.064 ns, clk1 at -0.091 ns. The 51 write port registers arrive at -0.166 to +0.105 ns and the 32 read registers at -0.224 to -0.023 ns.
+
+=================== ========================= ====== ====================== ====== ======= =======
+path                worst setup               setup  worst hold             hold   setup   hold
+                                              at ss                         at ff  d=-0.40 d=-0.40
+=================== ========================= ====== ====================== ====== ======= =======
+read                dout1[4] > rdata1[4]      +3.972 dout1[26] > rdata1[26] +6.229 +4.372  +6.082
+write               addr0_q[4] > addr0[4]     +9.236 din0[3] > din0[3]      +0.182 +8.836  +0.329
+into port registers accum_write_k[0] > csb1_q +1.010 din0[24] > addr0_q[3]  +0.168 +1.010  +0.168
+from read registers rdata1[1] > sum_q[27]     +2.935 rdata1[31] > sum_q[31] +0.313 +2.935  +0.313
+=================== ========================= ====== ====================== ====== ======= =======
+
+The short flop-to-flop delays of FFT stages 3 to 9 are ordinary paths and no offset moves them. Their worst hold at ff in R16 is +0.125 ns (stage 3) to +0.206 ns (stage 9), the same margin the write paths have.
+
+Decision
+~~~~~~~~
+
+Read setup, read hold and write setup keep 3.3 ns or more in every table, and the delay loops keep 2.2 ns of setup. Hold at ff on the write paths (+0.091 to +0.244 ns) is the only short side, so an offset of -0.40 ns on both clock pins of every macro would move margin there, at a cost only to sides with nanoseconds to spare. No setup path of a macro needs a positive offset. The port registers would keep an offset of zero, since hold at ff is as short on their logic side as on their macro side.
+
+That schedule was applied in run R19 by moving each macro's two clock pins to one ``clkbuf_16`` of their own. The two pins of a macro lie on opposite sides of it, and the routed slew on the far pin reached 0.67 ns at ss (``u_rotacc/u_bins/u_macro/clk0``), over the 0.5 ns limit of the SRAM inputs. The schedule therefore stays empty. Every write path meets hold at ff through the hold repair, and the signed-off run R18 keeps +0.074 ns of hold at ff over the whole block. A schedule with one buffer for each clock pin was not tried.
+
 Timing budgets
 --------------
 

@@ -4,55 +4,57 @@ Chitina-DCS is the dual-comb spectral-line tracking engine of a gas-analyzer SoC
 
 ![Routed layout, cells coloured by unit: window orange-yellow, FFT light blue, line phase green, fit orange, rotate-accumulate pink, host yellow, macros dark grey](doc/layout_routed.png)
 
-The picture is run R16 (the clean-checkout build of commit 4610097 on the 2,754 x 1,836 um core) after routing and fill, drawn by `scripts/layout_picture.py` from `scripts/dump_boxes.tcl` (cells only, no wires). Pins are red.
+The picture is run R18 (a clean-checkout `make signoff` of commit e2035d4 on the 2,754 x 1,836 um core) after the ECO stage, routing and fill, drawn by `scripts/layout_picture.py` from `scripts/dump_boxes.tcl` (cells only, no wires). Pins are red.
 
 ## Targets and results
 
-R16 is `make signoff` run in a fresh clone of commit 4610097 with an empty build folder (record `runs/r16_release_build.rst`), on the current 2,754 x 1,836 um core. R15 is the same for commit b006485, and R17 the ECO stage on R15's routed database (`runs/r17_eco_routing.rst`). Figures marked extracted come from the routed database with its extracted parasitics. Commits after 4610097 change the ECO stage, the documents and one comment in `flow/pins.tcl`.
+Every figure below is from R18, `make signoff` run in a fresh clone with an empty build folder (record `runs/r18_release_build.rst`). Its flow stages are those of commit 106e401 and its ECO stage, hand-off views, sign-off and own checks those of commit e2035d4. No input of the stages up to routing differs between the two. Figures marked extracted come from the ECO stage's routed database with its extracted parasitics. Every script, constraint and RTL file at head equals commit e2035d4's. The skew schedule was applied and held back again in between, for its own run R19 (see State).
 
-| target (specification) | limit | measured | run, commit |
+| target (specification) | limit | measured in R18 | measured by |
 |---|---|---|---|
-| sustained cycles per fit | 512 | 512 | signoff bench, R16 (4610097) |
-| last sample to fit | 700 cycles | 637 | signoff bench, R16 |
-| bench runs against the model | all pass | 16 of 16 items | signoff bench, R16 |
-| line and branch coverage | 90% | 99.5% of lines, 98.4% of branches | signoff coverage, R16 |
-| mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | signoff mutants, R16 |
-| no unknown control output after reset | 0 cycles | 0 of 7,898 | four-state simulation, R15 |
-| equivalence, structure, crossings | pass | pass | signoff logic, R16 |
-| final netlist against the RTL (rtl) | pass | pass, 7 of 7 (244 of 31,644 points rest on random runs) | signoff rtl, R16 |
-| every bench run on the synthesized and final netlists, four starts | pass | 22 of 22 | signoff gatesim, R16 |
-| setup at ss after placement, estimated | within 5% of the period (-0.6 ns) | -0.005 ns (R14, current outline), -0.171 ns (R11), +0.020 ns (R08) | flow report |
-| sink arrival target after the tree (97th percentile), estimated | below the insertion limit | 3.279 ns (R16), 3.232 ns (R15) | flow log FLW-0947 |
-| insertion delay at ss, extracted | 3.5 ns | 3.422 ns (R16), 3.418 ns (R15) | clock_report.tcl |
-| skew among ordinary flops at ss, extracted | 0.6 ns | 0.516 ns (R16), 0.562 ns (R15) | clock_report.tcl |
-| scheduled offsets | 1.5 ns | none scheduled, macro pins -0.22 to +0.12 ns from the flops' mean | clock_report.tcl, R16 |
-| clock checks (signoff clocks) | port registers within 0.5 ns, pin slew 150 ps | pass | signoff clocks, R16 |
-| hold buffers | 8% of standard-cell area | 1.17% (1,010 buffers) in R16, 0.91% in R15 | hold_share.tcl |
-| idle standard-cell power | 15% of full load | 14.4% (idle 14.59 mW, full load 101.12 mW at tt) in R16, 16.7% in R15 | idle_power.py |
-| scan chains | 8, each returning its pattern | 8 pass | scan_shift_sim.py and check_chains.tcl, R15 |
-| utilization, aspect | 46%, 1.5:1 | 46.5% routed (R15) on the 2,754 x 1,836 um core | check_floorplan.tcl |
-| global route overflow | 0 | 0 | flow, R16 |
-| setup at ss, extracted (signoff slack) | 0 | +0.448 ns (R16), +0.460 ns (R15) | signoff slack |
-| hold at every corner, extracted | 0 | +0.074 ns at ff in both modes (R16) | signoff slack |
-| slew and capacitance (signoff electrical) | Liberty (1.5 ns slew) | R16: 81 slew and 7 capacitance pins at ss, one SRAM output over its limit at tt and ff; R15 with the ECO: pass | signoff electrical, R16 and R17 |
-| SRAM input slew at ss, flow extraction | 0.5 ns | 0.406 ns worst of 401 (R15) | macro_pin_slew.tcl |
-| antennas, placement, grid, routing, macros, power, IR drop | pass | pass | signoff layout, R16 |
-| DRC, LVS | pass | pass (SRAMs are the kit's black boxes, density not checked) | signoff decks, R16 |
-| sign-off verdict | SIGNOFF PASS | R16: SIGNOFF OPEN, 27 checks pass, electrical open; R15 with the ECO (R17): SIGNOFF FAIL on the record check alone, every judged check passing | R16, R17 |
+| sustained cycles per fit | 512 | 512 | signoff bench |
+| last sample to fit | 700 cycles | 637 | signoff bench |
+| bench runs against the model | all pass | 16 of 16 items | signoff bench |
+| line and branch coverage | 90% | 99.5% of lines, 98.4% of branches | signoff coverage |
+| mutants caught | 85% of all, 70% of control | 30 of 30, 18 of 20 control | signoff mutants |
+| no unknown control output after reset | 0 cycles | 0 of 7,898 | four_state_sim.py |
+| equivalence, structure, crossings | pass | pass | signoff logic |
+| final netlist against the RTL (rtl) | pass | pass, 7 of 7 (244 of 31,644 points rest on 64 random runs) | signoff rtl |
+| every bench run on the synthesized and final netlists | pass | 22 of 22 | signoff gatesim |
+| unchanged by the ECO: ports, logic, clock tree, pins, outline, met5 and via4 | no change | 8 of 8 unchanged | signoff frozen |
+| insertion delay at ss, extracted | 3.5 ns | 3.422 ns | clock_report.tcl |
+| skew among ordinary flops at ss, extracted | 0.6 ns | 0.515 ns | clock_report.tcl |
+| scheduled offsets | 1.5 ns | none scheduled in R18, macro pins -0.22 to +0.12 ns from the flops' mean | clock_report.tcl |
+| clock checks | port registers within 0.5 ns, pin slew 150 ps | 0.177 ns (core_clk at ss), 81.4 ps | signoff clocks |
+| hold buffers | 8% of standard-cell area | 1.17% (1,010 buffers) | hold_share.tcl |
+| idle standard-cell power | 15% of full load | 14.4% (idle 14.59 mW, full load 101.12 mW at tt) | idle_power.py |
+| scan chains | 8, each returning its pattern | 8 pass (10,311 scan flops, 276 lockup latches) | scan_shift_sim.py, check_chains.tcl |
+| utilization, aspect | 46%, 1.5:1 | 46.5%, 1.500 | check_floorplan.tcl |
+| die area (outline goal) | 5,154,000 um2 | 5,153,909 um2 | signoff goals |
+| setup at ss, extracted | 0 | +0.448 ns | signoff slack |
+| hold at every corner, extracted | 0 | +0.074 ns at ff in both modes | signoff slack |
+| slew and capacitance | Liberty (1.5 ns slew) | 0 pins over (19 of 19 items) | signoff electrical |
+| SRAM input slew at ss, extracted | 0.5 ns | 0.374 ns worst of 401 (a clock pin) | macro_pin_slew.tcl |
+| antennas, placement, grid, routing, macros, power, IR drop | pass | pass (IR drop 0.043% VDD, 0.056% VSS) | signoff layout |
+| DRC, LVS | pass | pass (SRAMs are the kit's black boxes) | signoff decks |
+| hand-off views read back | every view | LEF, Liberty at ss, tt and ff, netlist, both SDCs | make handoff |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS chitina_dcs, 29 checks passed | signoff |
 
 ## State
 
-Closed: the specification (`doc/spec.rst`), the interface description (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model and its cases, the full-size RTL at FFT_WIDTH 13, the self-checking testbench with coverage and mutants in CI, the flow through placement with scan chains, RTL freeze at commit 41c027c, and the outline (2,754 x 1,836 um core, 5,153,909 um2 die, commit 8f42f2f, within the outline goal of the limits). R16, a full `make signoff` from a clean checkout, meets setup and hold at every corner in both modes, and hold buffers (1.17%), idle power (14.4%) and insertion delay (3.422 ns) on the same run (`runs/r16_idle_power_tree.rst`). The ECO stage now routes: on R15's routed database it buffered or resized 17 cells, routed to zero violations, and its own sign-off run passed every check it judged, electrical included (`runs/r17_eco_routing.rst`). `runs/signoff.csv` is R16's record, and the worst setup and hold paths of each mode and corner are in `runs/r16_worst_paths.rst`. Unit placement is stated in the specification (Floorplan) as read from R15's placement, without region guides.
+The design is signed off on R18: `make signoff` from a clean checkout gave SIGNOFF PASS at chitina_dcs, and every own check of the target passed on the same database. `runs/signoff.csv` is R18's record, the worst setup and hold paths of each mode and corner are in `runs/r18_worst_paths.rst`, and `signoff/pending` is empty.
 
-Open, with each miss in `signoff/pending`:
+Closed: the specification (`doc/spec.rst`), the interface description (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model and its cases, the full-size RTL at FFT_WIDTH 13 (frozen at commit 41c027c), the self-checking testbench with coverage and mutants in CI, scan, the outline (2,754 x 1,836 um core, within the outline goal), the clock structure with idle power, insertion delay and hold buffers within target (`runs/r16_idle_power_tree.rst`), and the ECO stage, which buffers the nets that the routed wires and antenna diodes overload and routes clean (`runs/r18_eco_overloads.rst`). The hand-off views are written from the ECO stage's database and read back, with SDCs that read without the sign-off tool. The integration notes (`doc/integration.rst`) give pins, clocks, budgets, resets, scan, supplies and IR drop.
 
-- Slew and capacitance on R16: 81 slew and 7 capacitance pins at ss and one SRAM read output over its own limit at tt and ff. The repair at global route with the diodes in place buffered 37 nets on placement estimates, which the routed wires and 95 later diodes exceeded. The ECO stage, which mended the same class on R15, has not yet run on R16. From this commit on, `make signoff` ends the flow with the ECO stage, and sign-off, the hand-off views and the own checks read its database. `signoff/chitina_dcs.toml` judges that database with a [frozen] table against the routed database before the ECO, so `runs/signoff.csv` needs a new record from such a run.
-- The antenna margin is a flat 30%, and global routing still places 6,300 to 7,100 diodes. Deriving the margin needs each net's global-route ratios beside the routed ones, which was not done.
+Open:
+
+- The skew schedule (every SRAM clock pin 0.40 ns ahead of the flops' mean, for hold at ff on the macro inputs, commit 1819634) is not in the design. Its own run R19 (commit c42fe01, `runs/r19_skew_schedule.rst`) drove both clock pins of each SRAM from one buffer, and their slew reached 0.67 ns at ss (u_rotacc/u_bins/u_macro/clk0) against the 0.5 ns SRAM input limit. Sign-off electrical also failed there on one SRAM read output (u_fft/u_delay128/u_macro/dout1[0], 28.43 fF against 27.56 fF at ss), which the ECO stage's margin, on slew only, does not cover. `constraints/skew_schedule.tcl` therefore lists no offset.
+- Release 1.0 has not been made: `signoff run --release` was not run.
+- The antenna margin of global routing is a flat 30%, and global routing places about 6,300 diodes. Deriving the margin needs each net's global-route ratios beside the routed ones, which was not done.
+- The ECO stage runs one round. A second round stopped with EST-0104 on R16, and the cause was not traced.
 - The rtl check's pass rests partly on random runs (244 of 31,644 points).
 - Two mutants survive in control logic (the fit sums' reset clear and one term of a clock-gate enable in the line unit). Neither is observable at the ports under the specification, and the bench may not reach inside the design (`runs/r16_bench_assertions.rst`).
 - Guiding the units by region was not tried.
-
-The design is not signed off: R16's verdict is SIGNOFF OPEN on electrical alone, and the run that closed electrical (R15 with the ECO) has 16.7% idle power.
 
 ## Using it
 
@@ -73,9 +75,10 @@ The test command, which CI runs through `.ci/run` (a rehearsal in a fresh clone 
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | all of the above, with `signoff run --only lock,design,bench,coverage,mutants` |
 | `make finish`, `make handoff` | clock tree, routing and GDS, then the hand-off views (LEF, Liberty and SPEF for each corner, netlist, SDC) |
-| `make eco` | the ECO stage on the routed database, written as the flow's eco variant, which is the final database (routed clean on R15, run R17) |
+| `make eco` | the ECO stage on the routed database, written as the flow's eco variant, which is the final database (run R18) |
 | `make path-excerpts` | the worst setup and hold paths of each mode and corner from the last full sign-off run |
-| `make signoff` | everything above to GDS and the ECO stage, then `signoff run` in full on the ECO stage's database and our own checks on it (`signoff run signoff/chitina_dcs.toml -D variant=base` judges the database before the ECO) |
+| `make signoff` | everything above to GDS and the ECO stage, then the hand-off views, `signoff run` in full on the ECO stage's database, our own checks on it and the integration figures (`signoff run signoff/chitina_dcs.toml -D variant=base` judges the database before the ECO) |
+| `make integration-figures` | the pin, clock, supply and IR-drop figures of `doc/integration.rst` from the final database and its sign-off run |
 | `make four-state`, `make idle-power`, `make hold-share`, `make scan-shift`, `make clock-report`, `make macro-pin-slew` | our own checks for the targets that signoff does not measure (the last holds SRAM inputs to 0.5 ns) |
 
 The reference model (`model/chitina_model.py`) computes every formula of the specification with exact integers, and `model/check_model.py` compares it with floating-point transforms, CORDIC references and known fits, including a drift through a turn and a converter offset.
