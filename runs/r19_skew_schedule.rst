@@ -1,0 +1,53 @@
+R19: the skew schedule in a full run
+====================================
+
+R19 is `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8` in a fresh clone of commit 1befed2, which applies the skew schedule of commit 1819634: both clock pins of every SRAM macro 0.40 ns ahead of the ordinary flops' mean at ss, for hold at ff on the macro inputs (tables in the specification, Skew schedule). Before its ECO stage started, the clone was moved to commit c42fe01, which differs from 1befed2 only in the ECO stage's buffer and net names.
+
+Tree
+----
+
+The hook moved each macro's two clock pins to one ``clkbuf_16`` and padded it to its offset::
+
+    [INFO FLW-0944] Sink balance: 3 express feeds, 601 pads, target 3.280 ns.
+    [INFO FLW-0950] Skew schedule bins: core_group_15_13_0_bins -0.519 ns from the ordinary mean, listed -0.400.
+    [INFO FLW-0951] Skew schedule: 9 pads added, 0 removed.
+
+The ordinary tree is the same as R18's to within a millisecond of target and 8 pads.
+
+What failed
+-----------
+
+The two clock pins of a macro lie on opposite sides of it, several hundred um apart, and one buffer drives both. After routing, the ECO stage's extraction reads the far pins well over the 0.35 ns of the SRAM's own view::
+
+    u_rotacc/u_bins/u_macro/clk0            0.35    0.67   -0.32 (VIOLATED)
+    u_rotacc/u_accum_i/u_macro/clk1         0.35    0.42   -0.07 (VIOLATED)
+    u_rotacc/u_accum_i/u_macro/clk0         0.35    0.40   -0.05 (VIOLATED)
+    u_fft/u_delay128/u_macro/clk1           0.35    0.40   -0.05 (VIOLATED)
+
+0.67 ns is also over the 0.5 ns that ``scripts/macro_pin_slew.tcl`` allows the SRAM inputs. The ECO stage leaves clock nets to the tree, so nothing mended them.
+
+Sign-off electrical failed on an SRAM read output as well::
+
+    FAIL  electrical   17 of 19 items passed, 454 s
+        fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_fft/u_delay128/u_macro/dout1[0] 28.43 fF (at most 27.56)
+
+That pin was not over on the ECO stage's own extraction, whose margin covers slew only. It is a weakness of the ECO stage, not of the schedule: a capacitance margin, like the 10% on slew, would have buffered it.
+
+Figures
+-------
+
+=============================== ============================== ==============================
+figure                          R18 (no schedule)              R19 (schedule)
+=============================== ============================== ==============================
+ECO stage, entering             81 slew, 7 capacitance pins    90 slew, 7 capacitance pins
+ECO stage, buffers              17                             15
+ECO stage, left after routing   SRAM clock pin at 0.37 ns      8 SRAM clock pins, 0.37 to 0.67 ns
+setup at ss, ECO extraction     +0.449 ns                      +0.455 ns
+hold at ff, ECO extraction      +0.074 ns                      +0.071 ns
+sign-off electrical             pass                           fail, one SRAM output 28.43 fF
+=============================== ============================== ==============================
+
+Decision
+--------
+
+The schedule is held back (commit 9f768f6), so the design keeps the tree of R18. Giving each clock pin its own buffer near the pin, and a capacitance margin in the ECO stage, are the next steps. Neither was tried.
