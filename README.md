@@ -60,7 +60,7 @@ Open:
 
 Tools: the installed `signoff` command (the project's sign-off, required), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with slang, OpenROAD, Verilator and Icarus Verilog, Python 3 with NumPy, and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`.
 
-The test command, which CI runs through `.ci/run` (a rehearsal in a fresh clone of 8f42f2f with an empty HOME passed in 18 minutes, run R14):
+The test command, which CI runs through `.ci/run` (a rehearsal in a fresh clone of 0b854ed from a bare environment with an empty HOME passed in 14 minutes):
 
     make ci
 
