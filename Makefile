@@ -70,11 +70,11 @@ own-checks:
 	$(MAKE) -k check-floorplan CHECK_FLOORPLAN_ODB=$(ECO_RESULTS)/6_final.odb check-chains CHECK_CHAINS_ODB=$(ECO_RESULTS)/6_final.odb \
 	    scan-shift clock-report macro-pin-slew hold-share idle-power four-state
 
-# The flow ends with the ECO stage. The hand-off views, sign-off, own checks and integration figures all run even when
-# one of them fails.
+# The flow ends with the ECO stage, and the base variant's final database is the [frozen] start of sign-off.
+# The hand-off views, sign-off, own checks and integration figures all run even when one of them fails.
 SIGNOFF_THREADS ?= 8
 
-signoff: eco
+signoff: finish eco
 	status=0; \
 	$(MAKE) handoff || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record || status=1; \
