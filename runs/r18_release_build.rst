@@ -62,5 +62,7 @@ The worst setup and hold paths of each mode and corner are in ``r18_worst_paths.
 Not covered
 -----------
 
+- `make signoff` at e2035d4 depends on the ECO stage only, which starts from the base variant's 5_route.odb. R18 had the base variant's 6_final.odb, the [frozen] start, only because `make finish` ran in the clone first. Alone, `make signoff` of e2035d4 stops the frozen check on the missing file, as R19 did. Commit b8e4dda adds the base finish as a prerequisite. No clean run of that commit has been made.
+
 - The skew schedule (commit 1819634) is not in R18. Its own run is R19.
 - ``--release`` was not run on R18.

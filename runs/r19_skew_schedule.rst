@@ -33,6 +33,21 @@ Sign-off electrical failed on an SRAM read output as well::
 
 That pin was not over on the ECO stage's own extraction, whose margin covers slew only. It is a weakness of the ECO stage, not of the schedule: a capacitance margin, like the 10% on slew, would have buffered it.
 
+Sign-off and own checks
+-----------------------
+
+::
+
+    SIGNOFF FAIL chitina_dcs (not signed off): 27 passed; failed: frozen, electrical; not applicable: lock, rebuilt, levels, faults, record
+    ERROR frozen       0 of 1 items passed, 0 s
+            error run: frozen.start: there is no file build/flow/results/sky130hd/chitina_dcs/base/6_final.odb
+    clock_report: pass insertion 3.451 ns max over 10609 sinks at u_fit/u_sum_wk/q[8]$_DFF_P_/CLK (limit 3.50)
+    clock_report: pass skew 0.566 ns over 10595 ordinary flops, 2.885 to 3.451, mean 3.167 (limit 0.60)
+    macro_pin_slew: FAIL 1 of 401 driven SRAM inputs over 0.50 ns, worst u_rotacc/u_bins/u_macro/clk0 0.670 ns
+    hold-share: PASS: 986 hold buffers, 9869.5 um2, 1.14% of 863869 um2 of standard cells (limit 8%)
+
+The frozen error is not the schedule's. `make signoff` at e2035d4 and c42fe01 depends on the ECO stage, which starts from the base variant's 5_route.odb, so nothing builds the base variant's 6_final.odb that [frozen] compares against. R18 had it only because `make finish` ran in its clone first. Commit b8e4dda makes `make signoff` depend on the base variant's finish as well.
+
 Figures
 -------
 

@@ -8,7 +8,7 @@ The picture is run R18 (a clean-checkout `make signoff` of commit e2035d4 on the
 
 ## Targets and results
 
-Every figure below is from R18, `make signoff` run in a fresh clone with an empty build folder (record `runs/r18_release_build.rst`). Its flow stages are those of commit 106e401 and its ECO stage, hand-off views, sign-off and own checks those of commit e2035d4. No input of the stages up to routing differs between the two. Figures marked extracted come from the ECO stage's routed database with its extracted parasitics. Every script, constraint and RTL file at head equals commit e2035d4's. The skew schedule was applied and held back again in between, for its own run R19 (see State).
+Every figure below is from R18, `make signoff` run in a fresh clone with an empty build folder (record `runs/r18_release_build.rst`). Its flow stages are those of commit 106e401 and its ECO stage, hand-off views, sign-off and own checks those of commit e2035d4. No input of the stages up to routing differs between the two. Figures marked extracted come from the ECO stage's routed database with its extracted parasitics. Every script, constraint and RTL file at head equals commit e2035d4's except one prerequisite in the Makefile (commit b8e4dda): R18 ran `make finish` and then `make signoff` in its clone, and `make signoff` at e2035d4 alone does not build the base variant's final database that sign-off's [frozen] table reads, as R19 showed. At head `make signoff` runs both steps, but no clean run of head has been made. The skew schedule was applied and held back again in between, for its own run R19 (see State).
 
 | target (specification) | limit | measured in R18 | measured by |
 |---|---|---|---|
@@ -42,7 +42,7 @@ Every figure below is from R18, `make signoff` run in a fresh clone with an empt
 
 ## State
 
-The design is signed off on R18: `make signoff` from a clean checkout gave SIGNOFF PASS at chitina_dcs, and every own check of the target passed on the same database. `runs/signoff.csv` is R18's record, the worst setup and hold paths of each mode and corner are in `runs/r18_worst_paths.rst`, and `signoff/pending` is empty.
+The design is signed off on R18: `make finish` and then `make signoff` in a clean checkout gave SIGNOFF PASS at chitina_dcs, and every own check of the target passed on the same database. A single `make signoff` of a clean checkout of head, which now runs the same two steps, is still to be shown. `runs/signoff.csv` is R18's record, the worst setup and hold paths of each mode and corner are in `runs/r18_worst_paths.rst`, and `signoff/pending` is empty.
 
 Closed: the specification (`doc/spec.rst`), the interface description (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model and its cases, the full-size RTL at FFT_WIDTH 13 (frozen at commit 41c027c), the self-checking testbench with coverage and mutants in CI, scan, the outline (2,754 x 1,836 um core, within the outline goal), the clock structure with idle power, insertion delay and hold buffers within target (`runs/r16_idle_power_tree.rst`), and the ECO stage, which buffers the nets that the routed wires and antenna diodes overload and routes clean (`runs/r18_eco_overloads.rst`). The hand-off views are written from the ECO stage's database and read back, with SDCs that read without the sign-off tool. The integration notes (`doc/integration.rst`) give pins, clocks, budgets, resets, scan, supplies and IR drop.
 
