@@ -65,4 +65,8 @@ Not covered
 - `make signoff` at e2035d4 depends on the ECO stage only, which starts from the base variant's 5_route.odb. R18 had the base variant's 6_final.odb, the [frozen] start, only because `make finish` ran in the clone first. Alone, `make signoff` of e2035d4 stops the frozen check on the missing file, as R19 did. Commit b8e4dda adds the base finish as a prerequisite. No clean run of that commit has been made.
 
 - The skew schedule (commit 1819634) is not in R18. Its own run is R19.
-- ``--release`` was not run on R18.
+- ``signoff run signoff/chitina_dcs.toml --release -j 4`` on R18's results, in the run's clone, gave::
+
+      SIGNOFF PASS chitina_dcs: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+  ``record`` passed against the record that R18 wrote. The clone has no locked limits beside it, so ``lock`` did not run there.

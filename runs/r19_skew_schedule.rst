@@ -45,6 +45,8 @@ Sign-off and own checks
     clock_report: pass skew 0.566 ns over 10595 ordinary flops, 2.885 to 3.451, mean 3.167 (limit 0.60)
     macro_pin_slew: FAIL 1 of 401 driven SRAM inputs over 0.50 ns, worst u_rotacc/u_bins/u_macro/clk0 0.670 ns
     hold-share: PASS: 986 hold buffers, 9869.5 um2, 1.14% of 863869 um2 of standard cells (limit 8%)
+    idle-power: PASS: idle 14.716 mW, workload 101.264 mW, ratio 14.5% (limit 15%)
+    four-state: PASS: 0 core_clk cycles with an unknown control output in 7898 checked after reset (limit 0)
 
 The frozen error is not the schedule's. `make signoff` at e2035d4 and c42fe01 depends on the ECO stage, which starts from the base variant's 5_route.odb, so nothing builds the base variant's 6_final.odb that [frozen] compares against. R18 had it only because `make finish` ran in its clone first. Commit b8e4dda makes `make signoff` depend on the base variant's finish as well.
 

@@ -49,7 +49,7 @@ Closed: the specification (`doc/spec.rst`), the interface description (`doc/inte
 Open:
 
 - The skew schedule (every SRAM clock pin 0.40 ns ahead of the flops' mean, for hold at ff on the macro inputs, commit 1819634) is not in the design. Its own run R19 (commit c42fe01, `runs/r19_skew_schedule.rst`) drove both clock pins of each SRAM from one buffer, and their slew reached 0.67 ns at ss (u_rotacc/u_bins/u_macro/clk0) against the 0.5 ns SRAM input limit. Sign-off electrical also failed there on one SRAM read output (u_fft/u_delay128/u_macro/dout1[0], 28.43 fF against 27.56 fF at ss), which the ECO stage's margin, on slew only, does not cover. `constraints/skew_schedule.tcl` therefore lists no offset.
-- Release 1.0 has not been made: `signoff run --release` was not run.
+- Release 1.0 has not been made. `signoff run signoff/chitina_dcs.toml --release` on R18's results gave `SIGNOFF PASS chitina_dcs: 30 passed; not applicable: lock, rebuilt, levels, faults`, with `record` now compared against R18's own record. It ran in the run's clone, where no locked limits lie beside the project, so the lock comparison did not run there.
 - The antenna margin of global routing is a flat 30%, and global routing places about 6,300 diodes. Deriving the margin needs each net's global-route ratios beside the routed ones, which was not done.
 - The ECO stage runs one round. A second round stopped with EST-0104 on R16, and the cause was not traced.
 - The rtl check's pass rests partly on random runs (244 of 31,644 points).
