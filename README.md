@@ -4,11 +4,11 @@ Chitina-DCS is the dual-comb spectral-line tracking engine of a gas-analyzer SoC
 
 ![Routed layout, cells coloured by unit: window orange-yellow, FFT light blue, line phase green, fit orange, rotate-accumulate pink, host yellow, macros dark grey](doc/layout_routed.png)
 
-The picture is run R18 (a clean-checkout `make signoff` of commit e2035d4 on the 2,754 x 1,836 um core) after the ECO stage, routing and fill, drawn by `scripts/layout_picture.py` from `scripts/dump_boxes.tcl` (cells only, no wires). Pins are red.
+The picture is run R18 (a clean checkout built by `make finish` and then `make signoff`, on the 2,754 x 1,836 um core) after routing, fill and the ECO stage, drawn by `scripts/layout_picture.py` from `scripts/dump_boxes.tcl` (cells only, no wires). Pins are red.
 
 ## Targets and results
 
-Every figure below is from R18, `make signoff` run in a fresh clone with an empty build folder (record `runs/r18_release_build.rst`). Its flow stages are those of commit 106e401 and its ECO stage, hand-off views, sign-off and own checks those of commit e2035d4. No input of the stages up to routing differs between the two. Figures marked extracted come from the ECO stage's routed database with its extracted parasitics. Every script, constraint and RTL file at head equals commit e2035d4's except one prerequisite in the Makefile (commit b8e4dda): R18 ran `make finish` and then `make signoff` in its clone, and `make signoff` at e2035d4 alone does not build the base variant's final database that sign-off's [frozen] table reads, as R19 showed. At head `make signoff` runs both steps, but no clean run of head has been made. The skew schedule was applied and held back again in between, for its own run R19 (see State).
+Every figure below is from R18, `make finish` and then `make signoff` run in a fresh clone with an empty build folder (record `runs/r18_release_build.rst`). Its flow stages are those of commit 106e401 and its ECO stage, hand-off views, sign-off and own checks those of commit e2035d4. No input of the stages up to routing differs between the two. Figures marked extracted come from the ECO stage's routed database with its extracted parasitics. Every script, constraint and RTL file at head equals commit e2035d4's except one prerequisite in the Makefile (commit b8e4dda): R18 ran `make finish` and then `make signoff` in its clone, and `make signoff` at e2035d4 alone does not build the base variant's final database that sign-off's [frozen] table reads, as R19 showed. At head `make signoff` runs both steps, but no clean run of head has been made. The skew schedule was applied and held back again in between, for its own run R19 (see State).
 
 | target (specification) | limit | measured in R18 | measured by |
 |---|---|---|---|
