@@ -2,12 +2,13 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Mean late arrival at the flops of one clock, in ns, macros left out.
+# Mean late arrival at the flops of one clock, in ns, macros and scheduled sinks left out.
 proc flop_mean {clock} {
     set sum 0.0
     set count 0
     foreach pin [all_registers -clock_pins] {
-        if {[string match sky130_sram_* [[[$pin instance] cell] name]] || [get_full_name [get_property $pin clocks]] ne $clock} {
+        if {[string match sky130_sram_* [[[$pin instance] cell] name]] || [dict exists $::scheduled_pins [get_full_name $pin]]
+            || [get_full_name [get_property $pin clocks]] ne $clock} {
             continue
         }
         set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
@@ -17,12 +18,11 @@ proc flop_mean {clock} {
 }
 
 # SKEW SCHEDULE
-# Offsets at macros and their port registers would need their own branches, which this hook does not build,
-# so a schedule with entries stops the flow.
+# The sinks of each entry get a group of their own once the leaves are split, stay out of the sink balance and
+# are padded to their offset after the tree balance.
 source $::env(PROJECT_DIR)/constraints/skew_schedule.tcl
-if {[llength $skew_schedule]} {
-    utl::error FLW 943 "The skew schedule lists [llength $skew_schedule] offsets, and this hook applies none."
-}
+set ::scheduled_pins {}
+set ::scheduled_groups {}
 
 # LEAF SPLIT
 # A bank enable can span units, so some leaf buffers drive registers up to 2 mm apart and their clock pins
@@ -145,6 +145,63 @@ global_connect
 estimate_parasitics -placement
 utl::info FLW 945 "Leaf split: $splits clock buffers added, $root_splits root buffers split."
 
+# SCHEDULED GROUPS
+# Each entry's sinks move to one clkbuf_16 on the input of the earliest ungated group that holds one of them, placed
+# beside that group. A group left without sinks is removed. The earliest input is the one a negative offset needs,
+# since a macro clock pin can hang on a heavy branch that no pad delays (the window table's clk0 in run R16).
+# A scheduled sink behind a clock gate has no group to leave, so it stops the flow.
+set group_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+foreach entry $skew_schedule {
+    set entry_name [dict get $entry name]
+    set sinks {}
+    set groups {}
+    foreach pattern [dict get $entry pins] {
+        set pins [get_pins -quiet $pattern]
+        if {![llength $pins]} {
+            utl::error FLW 943 "Skew schedule entry $entry_name: $pattern matches no pin."
+        }
+        foreach pin $pins {
+            set iterm [sta::sta_to_db_pin $pin]
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^(core|axi)_group_} [[$driver getInst] getName]]} {
+                utl::error FLW 943 "Skew schedule entry $entry_name: [get_full_name $pin] hangs from no ungated group."
+            }
+            if {[dict exists $::scheduled_pins [get_full_name $pin]]} {
+                utl::error FLW 943 "Skew schedule entry $entry_name: [get_full_name $pin] is also in [dict get $::scheduled_pins [get_full_name $pin]]."
+            }
+            lappend sinks $iterm
+            dict set groups [[$driver getInst] getName] [get_property [get_pins [[[$driver getInst] findITerm A] getName]] arrival_max_rise]
+            dict set ::scheduled_pins [get_full_name $pin] $entry_name
+        }
+    }
+    set earliest [$block findInst [lindex [lsort -real -stride 2 -index 1 $groups] 0]]
+    set group [odb::dbInst_create $block $group_master [$earliest getName]_$entry_name]
+    set net [odb::dbNet_create $block [$earliest getName]_${entry_name}_clk]
+    $net setSigType CLOCK
+    [$group findITerm A] connect [[$earliest findITerm A] getNet]
+    [$group findITerm X] connect $net
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $group setLocation {*}[$earliest getLocation]
+    $group setPlacementStatus PLACED
+    foreach name [dict keys $groups] {
+        set old [$block findInst $name]
+        set old_net [[$old findITerm X] getNet]
+        if {![llength [lmap iterm [$old_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+            [$old findITerm A] disconnect
+            odb::dbInst_destroy $old
+            odb::dbNet_destroy $old_net
+        }
+    }
+    dict set ::scheduled_groups [$group getName] [list $entry_name [dict get $entry offset_ns]]
+}
+if {[llength $skew_schedule]} {
+    estimate_parasitics -placement
+    utl::info FLW 952 "Skew schedule: [llength $skew_schedule] entries, [dict size $::scheduled_pins] sinks on groups of their own."
+}
+
 # SINK BALANCE
 # Each register or macro clock pin hangs from one clock gate or ungated group, and sinks under one of them arrive
 # within a few picoseconds of each other. The target is the 97th percentile of both clocks, near the far and wide
@@ -174,6 +231,9 @@ proc gate_gaps {target} {
     set block [ord::get_db_block]
     set gaps {}
     dict for {name mean} [gate_means] {
+        if {[dict exists $::scheduled_groups $name]} {
+            continue
+        }
         set inst [$block findInst $name]
         set input [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
         lappend gaps [list $input [expr {$mean - $target}] $inst]
@@ -397,6 +457,74 @@ while {$lag > 0.15} {
 }
 utl::info FLW 941 [format "Tree balance: %d buffers on axi_clk, core_clk mean %.3f ns, axi_clk mean %.3f ns." \
     $balance_buffers [flop_mean core_clk] [flop_mean axi_clk]]
+
+# SCHEDULED OFFSETS
+# Each scheduled group is padded, or loses the pad next to it, until its sinks arrive within 0.15 ns early or
+# 0.1 ns late of the ordinary flops' mean plus the listed offset. The mean is the one scripts/clock_report.tcl
+# takes, over every register clock pin other than macros and scheduled sinks.
+proc ordinary_mean {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        if {[string match sky130_sram_* [[[$pin instance] cell] name]] || [dict exists $::scheduled_pins [get_full_name $pin]]} {
+            continue
+        }
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+# Each scheduled group, how late it arrives against its own target, its entry and its offset.
+proc schedule_gaps {} {
+    set mean [ordinary_mean]
+    set means [gate_means]
+    set gaps {}
+    dict for {name item} $::scheduled_groups {
+        lassign $item entry_name offset
+        lappend gaps [list [[ord::get_db_block] findInst $name] [expr {[dict get $means $name] - $mean - $offset}] $entry_name $offset]
+    }
+    return $gaps
+}
+
+# Trims edit the database directly, so they are settled before the next pad goes in.
+set schedule_pads 0
+set schedule_trims 0
+for {set round 0} {$round < 6 && [dict size $::scheduled_groups]} {incr round} {
+    set changed 0
+    foreach gap [schedule_gaps] {
+        lassign $gap inst lateness
+        if {$lateness > 0.1 && [unpad $inst]} {
+            incr schedule_trims
+            incr changed
+        }
+    }
+    if {!$changed} {
+        foreach gap [schedule_gaps] {
+            lassign $gap inst lateness
+            if {$lateness < -0.15} {
+                incr schedule_pads [pad $inst [expr {-$lateness - 0.05}] clock_pad]
+                incr changed
+            }
+        }
+    }
+    if {!$changed} {
+        break
+    }
+    settle
+}
+foreach gap [schedule_gaps] {
+    lassign $gap inst lateness entry_name offset
+    set line [format "Skew schedule %s: %s %+.3f ns from the ordinary mean, listed %+.3f." $entry_name [$inst getName] \
+        [expr {$offset + $lateness}] $offset]
+    if {$lateness < -0.15 || $lateness > 0.1} {
+        utl::error FLW 943 "$line It is not within 0.15 ns early or 0.1 ns late."
+    }
+    utl::info FLW 950 $line
+}
+if {[dict size $::scheduled_groups]} {
+    utl::info FLW 951 "Skew schedule: $schedule_pads pads added, $schedule_trims removed."
+}
 
 # PORT BUDGETS AFTER THE TREE
 # The SDC measures the mean clock arrival once the tree exists, so it is read again before repair.

@@ -121,18 +121,102 @@ proc drc_count {report} {
     return $count
 }
 
-# Nets over a capacitance limit or within a margin of the slew limit, each with its driving pin. The margin
-# covers the coupling that rerouted neighbours add: on R16 the bits of a bus next to the buffered ones came
-# out 0.02 ns over after routing. Clock nets are left to the tree.
-proc overloaded_nets {slew_margin} {
+# Liberty's max_capacitance by cell and pin or bus, the smaller where files disagree. A limit given on a bus
+# holds for each of its bits.
+proc liberty_cap_limits {paths} {
+    set limits [dict create]
+    foreach path $paths {
+        set file [open $path]
+        set cell ""
+        set depth 0
+        set groups {}
+        while {[gets $file line] >= 0} {
+            if {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> name]} {
+                set cell $name
+            } elseif {[regexp {^\s*(pin|bus)\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> kind name]} {
+                lappend groups [list $name [expr {$depth + 1}]]
+            } elseif {[regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value] && [llength $groups]} {
+                set key $cell/[lindex $groups end 0]
+                if {![dict exists $limits $key] || $value < [dict get $limits $key]} {
+                    dict set limits $key $value
+                }
+            }
+            incr depth [expr {[llength [split $line "\{"]] - [llength [split $line "\}"]]}]
+            while {[llength $groups] && [lindex $groups end 1] > $depth} {
+                set groups [lrange $groups 0 end-1]
+            }
+        }
+        close $file
+    }
+    if {![dict size $limits]} {
+        utl::error FLW 955 "No max_capacitance in the Liberty files."
+    }
+    return $limits
+}
+
+# The timer misses a macro output over its capacitance limit at the slow corner, where both corners share the
+# macro's one view: in R19 an SRAM read output with 28.43 fF at the slow corner, against 27.56 fF,
+# passed the ECO stage's check and failed sign-off's. Each macro output net is therefore measured here at the
+# slow corner, as {net {timer net, driving pin}} for every net within the margin of its limit.
+proc macro_output_loads {margin} {
+    set over [dict create]
+    set scale [expr {1.0 - $margin / 100.0}]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set pin [[$iterm getMTerm] getName]
+            set limit ""
+            foreach key [list $master/$pin $master/[lindex [split $pin {[}] 0]] {
+                if {[dict exists $::cap_limits $key]} {
+                    set limit [dict get $::cap_limits $key]
+                    break
+                }
+            }
+            if {$limit eq ""} {
+                continue
+            }
+            set sta_pin [sta::find_pin [$inst getName]/$pin]
+            if {$sta_pin eq "NULL" || $sta_pin eq ""} {
+                utl::error FLW 957 "The timer has no pin [$inst getName]/$pin."
+            }
+            set ::macro_load_net [string map {[ \\[ ] \\]} [get_full_name [$sta_pin net]]]
+            with_output_to_variable ::macro_load_report {
+                report_net -digits 6 -corner slow $::macro_load_net
+            }
+            if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?\n} $::macro_load_report -> low high]} {
+                utl::error FLW 957 "No total capacitance reported for the net $::macro_load_net."
+            }
+            if {$high eq ""} {
+                set high $low
+            }
+            if {$high > $limit * $scale} {
+                utl::report [format "Macro output %s/%s: %.5f pF at the slow corner, limit %.5f pF" [$inst getName] $pin $high $limit]
+                dict set over [[$iterm getNet] getName] [list [$sta_pin net] $iterm]
+            }
+        }
+    }
+    return $over
+}
+
+# Nets over a capacitance limit, within a margin of the slew limit, or macro outputs within the margin of their
+# capacitance limit, each with its driving pin. The margin covers the coupling that rerouted neighbours add: on
+# R16 the bits of a bus next to the buffered ones came out 0.02 ns over after routing. Clock nets are left to
+# the tree.
+proc overloaded_nets {margin} {
     set report $::env(REPORTS_DIR)/5_4_eco_overloaded.rpt
-    set_max_transition [expr {$::design_max_slew * (1.0 - $slew_margin / 100.0)}] [current_design]
+    set_max_transition [expr {$::design_max_slew * (1.0 - $margin / 100.0)}] [current_design]
     report_check_types -max_slew -max_capacitance -violators > $report
     set_max_transition $::design_max_slew [current_design]
     set file [open $report]
     set lines [split [read $file] \n]
     close $file
-    set nets [dict create]
+    set nets [macro_output_loads $margin]
     foreach line $lines {
         if {![string match "*(VIOLATED)" $line]} {
             continue
@@ -187,6 +271,7 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 set slew_margin 10
 set cap_margin 10
 set overload_margin 10
+set cap_limits [liberty_cap_limits [concat $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)]]
 set design_max_slew 1.5  ;# set_max_transition of both SDCs
 set setup_margin 0.1
 set hold_margin 0.05
