@@ -9,7 +9,7 @@ file                                 content
 ``chitina_dcs.gds``                  layout with the kit's SRAM layouts merged in
 ``chitina_dcs.lef``                  abstract with pins and the block's obstructions
 ``chitina_dcs.v``                    netlist without physical-only cells
-``chitina_dcs_<corner>.lib``         timing model in func mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+``chitina_dcs_<corner>.lib``         timing model in func mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each written alone, without input drivers
 ``chitina_dcs_<corner>.spef``        parasitics at the same three corners
 ``chitina_dcs_func.sdc``             functional constraints with reference pins and SRAM derates resolved at ss, skew schedule as comments
 ``chitina_dcs_shift.sdc``            scan shift constraints, resolved in the same way

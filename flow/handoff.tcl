@@ -23,7 +23,13 @@ read_spef $out/chitina_dcs_$name.spef
 # TIMING MODEL
 set ::env(SIGNOFF_ROLE) $corner
 set ::clock_tree_built 1
+# The timing model counts a port's driving cell into every arc that starts at the port, clock ports included, and
+# the top adds its own drivers again. The model is therefore written with set_driving_cell left out of the SDC.
+rename set_driving_cell handoff_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc $::env(FUNC_SDC)
+rename set_driving_cell {}
+rename handoff_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
 write_timing_model -library_name chitina_dcs_$name $out/chitina_dcs_$name.lib
 
