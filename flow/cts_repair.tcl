@@ -146,11 +146,42 @@ estimate_parasitics -placement
 utl::info FLW 945 "Leaf split: $splits clock buffers added, $root_splits root buffers split."
 
 # SCHEDULED GROUPS
-# Each entry's sinks move to one clkbuf_16 on the input of the earliest ungated group that holds one of them, placed
-# beside that group. A group left without sinks is removed. The earliest input is the one a negative offset needs,
-# since a macro clock pin can hang on a heavy branch that no pad delays (the window table's clk0 in run R16).
+# Each scheduled sink gets a group of its own: a clkbuf_16 that drives that sink alone, placed just outside the
+# macro edge nearest to the pin. An entry's groups share a feed: a clkbuf_16 beside the buffer that drives the
+# earliest ungated group holding one of the entry's sinks, on that buffer's input. The feed thus takes the place
+# of that buffer and arrives no later than its groups, since a negative offset needs the early side and a macro
+# clock pin can hang on a heavy branch that no pad delays (the window table's clk0 in run R16). Groups left
+# without sinks are removed.
+#
+# Earlier versions, each run from the placement of R16:
+# - One buffer beside the earliest group for both pins of a macro put the wire across the macro behind it, and
+#   the far pin reached 0.67 ns of slew at ss once routed (run R19).
+# - A group for each pin straight on the earliest group's input lengthened that branch's wire, and the latest
+#   sink came to 3.496 ns at the tree stage.
+# - A feed beside the earliest group, with its own stage ahead of the pins' groups, left the window table's clk0
+#   at -0.074 ns against -0.40.
+# - Relays every 1,200 um or less along the feed left the same pin at +0.004 ns. Without them, the window table's
+#   feed crosses about 2,600 um and its groups' inputs see about 1.06 ns of slew at ss, within the 1.5 ns limit.
 # A scheduled sink behind a clock gate has no group to leave, so it stops the flow.
 set group_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set pin_gap [expr {5 * [$block getDbUnitsPerMicron]}]
+
+# A point just outside the edge of the pin's instance that lies nearest to the pin, for a buffer of the given master.
+proc beside_pin {iterm master gap} {
+    set inst_box [[$iterm getInst] getBBox]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set edges [list \
+        [list [expr {$x - [$inst_box xMin]}] [expr {[$inst_box xMin] - $gap - $width}] [expr {$y - $height / 2}]] \
+        [list [expr {[$inst_box xMax] - $x}] [expr {[$inst_box xMax] + $gap}] [expr {$y - $height / 2}]] \
+        [list [expr {$y - [$inst_box yMin]}] [expr {$x - $width / 2}] [expr {[$inst_box yMin] - $gap - $height}]] \
+        [list [expr {[$inst_box yMax] - $y}] [expr {$x - $width / 2}] [expr {[$inst_box yMax] + $gap}]]]
+    return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
+}
+
 foreach entry $skew_schedule {
     set entry_name [dict get $entry name]
     set sinks {}
@@ -175,17 +206,31 @@ foreach entry $skew_schedule {
         }
     }
     set earliest [$block findInst [lindex [lsort -real -stride 2 -index 1 $groups] 0]]
-    set group [odb::dbInst_create $block $group_master [$earliest getName]_$entry_name]
-    set net [odb::dbNet_create $block [$earliest getName]_${entry_name}_clk]
-    $net setSigType CLOCK
-    [$group findITerm A] connect [[$earliest findITerm A] getNet]
-    [$group findITerm X] connect $net
+    set branch [[[$earliest findITerm A] getNet] getFirstOutput]
+    if {$branch eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[[$branch getInst] getMaster] getName]]} {
+        utl::error FLW 943 "Skew schedule entry $entry_name: the group [$earliest getName] hangs from no clock buffer."
+    }
+    set branch [$branch getInst]
+    set root [odb::dbInst_create $block $group_master [$branch getName]_${entry_name}_feed]
+    set feed [odb::dbNet_create $block [$branch getName]_${entry_name}_feed_clk]
+    $feed setSigType CLOCK
+    [$root findITerm A] connect [[$branch findITerm A] getNet]
+    [$root findITerm X] connect $feed
+    $root setLocation {*}[$branch getLocation]
+    $root setPlacementStatus PLACED
     foreach iterm $sinks {
+        set name [$earliest getName]_${entry_name}_[[$iterm getMTerm] getName]
+        set group [odb::dbInst_create $block $group_master $name]
+        set net [odb::dbNet_create $block ${name}_clk]
+        $net setSigType CLOCK
+        [$group findITerm A] connect $feed
         $iterm disconnect
         $iterm connect $net
+        [$group findITerm X] connect $net
+        $group setLocation {*}[beside_pin $iterm $group_master $pin_gap]
+        $group setPlacementStatus PLACED
+        dict set ::scheduled_groups [$group getName] [list $entry_name [dict get $entry offset_ns]]
     }
-    $group setLocation {*}[$earliest getLocation]
-    $group setPlacementStatus PLACED
     foreach name [dict keys $groups] {
         set old [$block findInst $name]
         set old_net [[$old findITerm X] getNet]
@@ -195,7 +240,6 @@ foreach entry $skew_schedule {
             odb::dbNet_destroy $old_net
         }
     }
-    dict set ::scheduled_groups [$group getName] [list $entry_name [dict get $entry offset_ns]]
 }
 if {[llength $skew_schedule]} {
     estimate_parasitics -placement
