@@ -249,7 +249,7 @@ Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wra
 Skew schedule
 -------------
 
-The schedule in ``constraints/skew_schedule.tcl`` lists no offset, so every macro clock pin and port register is clocked with the ordinary flops. The tables below show where an offset would move margin, and why the one derived from them is not applied.
+The schedule in ``constraints/skew_schedule.tcl`` clocks both clock pins of each of the seven SRAM macros 0.40 ns ahead of the mean of the ordinary flops at ss. The port registers and every other register are clocked with the ordinary flops. The tables below show where an offset moves margin, the decision drawn from them, and how the schedule is built and checked.
 
 A macro launches its read data on the falling edge of its clock, half a cycle before the read register captures it, so a read path has more than 3 ns of setup slack and 6 ns of hold slack. Its inputs are captured on the rising edge. The addresses and selects (addr0, csb0, web0, addr1, csb1), and the write data of the tables, come straight from port registers, so such a write path has about 9 ns of setup slack and only the hold margin that the tree and the hold repair leave it. The delay macros take their write data from the butterfly. The loop of each delay macro runs from the read register through the subtract to din0 in one cycle, and keeps more than 2 ns of setup slack without an offset. Wmask0 is tied high, so it has no path.
 
@@ -357,9 +357,29 @@ The short flop-to-flop delays of FFT stages 3 to 9 are ordinary paths and no off
 Decision
 ~~~~~~~~
 
-Read setup, read hold and write setup keep 3.3 ns or more in every table, and the delay loops keep 2.2 ns of setup. Hold at ff on the write paths (+0.091 to +0.244 ns) is the only short side, so an offset of -0.40 ns on both clock pins of every macro would move margin there, at a cost only to sides with nanoseconds to spare. No setup path of a macro needs a positive offset. The port registers would keep an offset of zero, since hold at ff is as short on their logic side as on their macro side.
+Read setup, read hold and write setup keep 3.3 ns or more in every table, and the delay loops keep 2.2 ns of setup. Hold at ff on the write paths (+0.091 to +0.244 ns) is the only short side, so an offset of -0.40 ns on both clock pins of every macro moves margin there, at a cost only to sides with nanoseconds to spare. No setup path of a macro needs a positive offset. The port registers keep an offset of zero, since hold at ff is as short on their logic side as on their macro side, and an offset there would only move that margin from one side to the other.
 
-That schedule was applied in run R19 by moving each macro's two clock pins to one ``clkbuf_16`` of their own. The two pins of a macro lie on opposite sides of it, and the routed slew on the far pin reached 0.67 ns at ss (``u_rotacc/u_bins/u_macro/clk0``), over the 0.5 ns limit of the SRAM inputs. The schedule therefore stays empty. Every write path meets hold at ff through the hold repair, and the signed-off run R18 keeps +0.074 ns of hold at ff over the whole block. A schedule with one buffer for each clock pin was not tried.
+Each macro's entry in ``constraints/skew_schedule.tcl`` names its two clock pins, the offset of -0.40 ns, the paths it serves (port registers to din0, addr0, csb0, web0, addr1 and csb1, and for the delay macros the butterfly's registers to din0) and the write hold at ff from the tables above as its reason. With -0.40 ns and the tree's tolerance of 0.15 ns early and 0.10 ns late, every macro clock pin arrives ahead of the earliest ordinary flop of R16 (-0.269 ns), so hold into a macro no longer depends on where its port registers fall. The smallest margin the offset costs is the delay128 loop, +1.865 ns at ss in the last column above.
+
+How the schedule is built
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock hook (``flow/cts_repair.tcl``) applies the schedule after the tree and the leaf splits, ahead of the sink balance. Each scheduled pin gets a group of its own, a ``clkbuf_16`` placed just outside the macro edge nearest to the pin that drives that pin alone. The two groups of a macro share a feed, a ``clkbuf_16`` beside the branch buffer that drives the entry's earliest group, on that branch buffer's input. The feed takes the place of the branch buffer with a lighter load, so the scheduled pins start ahead of their old groups. The sink balance leaves the scheduled groups out. After the tree balance, each is padded, or loses its pad, until it lies within 0.15 ns early and 0.10 ns late of the ordinary mean plus its offset, and the hook stops the flow with FLW-0943 if one does not. ``scripts/clock_report.tcl`` measures every listed pin against its offset on the routed database, and fails an entry more than 0.25 ns from it or beyond 1.5 ns.
+
+Three other ways were tried from R16's placement before this one:
+
+=============================================================== ==============================================================
+version                                                         result
+=============================================================== ==============================================================
+one ``clkbuf_16`` beside the earliest group for both pins        run R19: the far pin 0.67 ns of slew at ss once routed
+a group for each pin, on the earliest group's input              tree stage: that branch slower, latest sink 3.496 ns
+a feed beside the earliest group, then a group for each pin      tree stage: window table clk0 at -0.074 ns
+the same feed with relays every 1,200 um or less                 tree stage: window table clk0 at +0.004 ns
+=============================================================== ==============================================================
+
+At the tree stage of R16's placement (placement parasitics, ss), the schedule as built gave macro clock-pin offsets of -0.387 to -0.501 ns, clock-pin slew of 0.07 to 0.10 ns on the macros, insertion delay of 3.461 ns and skew of 0.398 ns among the ordinary flops, against 3.440 and 0.360 ns without a schedule, and 981 hold buffers against 1,010. Write hold at ff on the macros was +0.313 to +0.382 ns, against +0.169 to +0.227 ns without a schedule, and the delay loops kept +2.990 and +3.030 ns of setup at ss. The window table's feed crosses about 2,600 um, and its groups' inputs see about 1.06 ns of slew at ss there, within the cells' 1.5 ns limit. The groups of R18's own tree saw up to 1.02 ns at the same distance once routed.
+
+The routed figures of the schedule are those of the release run in the README.
 
 Timing budgets
 --------------
