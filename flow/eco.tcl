@@ -216,7 +216,7 @@ proc overloaded_nets {margin} {
     set file [open $report]
     set lines [split [read $file] \n]
     close $file
-    set nets [macro_output_loads $margin]
+    set nets [dict create]
     foreach line $lines {
         if {![string match "*(VIOLATED)" $line]} {
             continue
@@ -235,6 +235,13 @@ proc overloaded_nets {margin} {
             continue
         }
         dict set nets [$net getName] [list [$pin net] [lindex $drivers 0]]
+    }
+    # Macro outputs that the timer's report leaves out come last, so that a report that holds them all gives the
+    # same order of buffers as before the macro check was added.
+    dict for {name item} [macro_output_loads $margin] {
+        if {![dict exists $nets $name]} {
+            dict set nets $name $item
+        }
     }
     return $nets
 }
