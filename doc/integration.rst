@@ -15,7 +15,7 @@ file                                 content
 ``chitina_dcs_shift.sdc``            scan shift constraints, resolved in the same way
 ==================================== ===============================================================
 
-Every figure below is from run R18, the clean-checkout ``make signoff`` of commit e2035d4, on the ECO stage's routed database and its sign-off run. That database is the final one, and the views above were written from it.
+Every figure below is from run R18, the clean-checkout ``make signoff`` of commit e2035d4, on the ECO stage's routed database and its sign-off run. Run R20, a single ``make signoff`` of a clean checkout of commit 730f40c, repeated R18 exactly (the same databases, sign-off figures and record), so the figures hold for it too. The timing models of the hand-off that head writes leave out the SDC's input drivers, and were not rebuilt for R20. That database is the final one, and the views above were written from it.
 
 Pins
 ----
@@ -99,7 +99,7 @@ The Liberty models carry their own clock tree path arcs. In R18's ss model the c
 Skew schedule
 -------------
 
-In R18 the skew schedule lists no offset. It is ``constraints/skew_schedule.tcl`` in the project, where it holds an empty list, and each hand-off SDC repeats it as comments ending in "Scheduled offsets: none". After the tree every macro read and write keeps its setup slack at ss and hold into the macros is repaired like any other path, so each macro clock pin and port register is clocked with the ordinary flops. The specification allows scheduled offsets of up to 1.5 ns, each to be listed with the path it serves. A schedule with every SRAM clock pin 0.40 ns early (commit 1819634) was tried in run R19 and is not in the signed-off database.
+In R18 the skew schedule lists no offset. It is ``constraints/skew_schedule.tcl`` in the project, where it holds an empty list, and each hand-off SDC repeats it as comments ending in "Scheduled offsets: none". After the tree every macro read and write keeps its setup slack at ss and hold into the macros is repaired like any other path, so each macro clock pin and port register is clocked with the ordinary flops. The specification allows scheduled offsets of up to 1.5 ns, each to be listed with the path it serves. A schedule with every SRAM clock pin 0.40 ns early was tried in runs R19 and R21 and is not in the signed-off database: R21 passed sign-off with it, but its extra clock wires raised idle power to 15.1% of full load, over the 15% target (see the specification's section "Skew schedule").
 
 Port budgets
 ------------

@@ -242,14 +242,14 @@ Size derivation. The first estimate is about 0.55 mm2 of standard cells and 1.43
 Clocking
 --------
 
-Each tree is rooted at its ``clock_mux`` below the clock pins. Every clock gate moves to the middle of its flops, and its own tree of ``sky130_fd_sc_hd__clkbuf`` cells is built below it. Ungated flops and macro clock pins are gathered by 100 um tiles into groups of at most 16, each driven by one clock buffer (``clkbuf_8`` under 28 fF, else ``clkbuf_16``). Gates are clustered by at most eight within 350 um, and each cluster gets a branch buffer. A group joins the branch of the nearest gate cluster within 300 um, since it arrives about a nanosecond ahead of the gates' flops anyway, and the remaining groups form branches of their own. Branch buffers stand in stacks on the line from the mux to their region, fed by region, relay and trunk buffers beside the mux. After the tree, each gate or group whose flops arrive early is padded to the 97th percentile of all sinks: behind the gate for a gate, so that the pads stop with it, and ahead of the group with ``clkdlybuf4s50``, ``clkdlybuf4s25`` and ``clkbuf_2`` cells for a group. Insertion delay is at most 3.5 ns at ss on every sink, and skew among ordinary flops is at most 0.6 ns. Offsets at macro clock pins and their port registers are scheduled up to 1.5 ns, each listed with the path it serves in ``constraints/skew_schedule.tcl``. Each SRAM clock pin has a group of its own, fed from beside its branch buffer, and is scheduled 0.40 ns early (see `Skew schedule`_). The two trees are balanced to each other within the ordinary skew limit.
+Each tree is rooted at its ``clock_mux`` below the clock pins. Every clock gate moves to the middle of its flops, and its own tree of ``sky130_fd_sc_hd__clkbuf`` cells is built below it. Ungated flops and macro clock pins are gathered by 100 um tiles into groups of at most 16, each driven by one clock buffer (``clkbuf_8`` under 28 fF, else ``clkbuf_16``). Gates are clustered by at most eight within 350 um, and each cluster gets a branch buffer. A group joins the branch of the nearest gate cluster within 300 um, since it arrives about a nanosecond ahead of the gates' flops anyway, and the remaining groups form branches of their own. Branch buffers stand in stacks on the line from the mux to their region, fed by region, relay and trunk buffers beside the mux. After the tree, each gate or group whose flops arrive early is padded to the 97th percentile of all sinks: behind the gate for a gate, so that the pads stop with it, and ahead of the group with ``clkdlybuf4s50``, ``clkdlybuf4s25`` and ``clkbuf_2`` cells for a group. Insertion delay is at most 3.5 ns at ss on every sink, and skew among ordinary flops is at most 0.6 ns. Offsets at macro clock pins and their port registers are scheduled up to 1.5 ns, each listed with the path it serves in ``constraints/skew_schedule.tcl``. The schedule lists no offset at present, so every macro clock pin hangs on an ordinary group (see `Skew schedule`_). The two trees are balanced to each other within the ordinary skew limit.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They sit at the leaves, one for each bank of at most 64 flops, enabled by the bank's valid. A bank with a synchronous reset includes the reset in its enable. No gate sits at a tree root. Macro clock pins and their port registers stay ungated, and an idle macro is deselected by its chip select. With acquisition stopped and core_clk running, every datapath bank is gated, and standard-cell power must stay at most 15% of full load. Idle is measured over 2,048 core_clk cycles from 400 cycles after both resets are released, with the block configured and stopped and the host reading configuration registers every 60 cycles, and full load over 2,048 cycles of the sustained workload from its second fit, each at tt with the parasitics of the layout.
 
 Skew schedule
 -------------
 
-The schedule in ``constraints/skew_schedule.tcl`` clocks both clock pins of each of the seven SRAM macros 0.40 ns ahead of the mean of the ordinary flops at ss. The port registers and every other register are clocked with the ordinary flops. The tables below show where an offset moves margin, the decision drawn from them, and how the schedule is built and checked.
+The tables below show where an offset moves margin, and the schedule drawn from them: both clock pins of each of the seven SRAM macros 0.40 ns ahead of the mean of the ordinary flops at ss, and the port registers with the ordinary flops. That schedule was built and routed in run R21, where sign-off passed, but it raised idle power over its target and two of its pins routed too far from their offset. ``constraints/skew_schedule.tcl`` therefore lists no offset, and every macro clock pin and port register is clocked with the ordinary flops. Every write path meets hold at ff through the hold repair.
 
 A macro launches its read data on the falling edge of its clock, half a cycle before the read register captures it, so a read path has more than 3 ns of setup slack and 6 ns of hold slack. Its inputs are captured on the rising edge. The addresses and selects (addr0, csb0, web0, addr1, csb1), and the write data of the tables, come straight from port registers, so such a write path has about 9 ns of setup slack and only the hold margin that the tree and the hold repair leave it. The delay macros take their write data from the butterfly. The loop of each delay macro runs from the read register through the subtract to din0 in one cycle, and keeps more than 2 ns of setup slack without an offset. Wmask0 is tied high, so it has no path.
 
@@ -359,12 +359,12 @@ Decision
 
 Read setup, read hold and write setup keep 3.3 ns or more in every table, and the delay loops keep 2.2 ns of setup. Hold at ff on the write paths (+0.091 to +0.244 ns) is the only short side, so an offset of -0.40 ns on both clock pins of every macro moves margin there, at a cost only to sides with nanoseconds to spare. No setup path of a macro needs a positive offset. The port registers keep an offset of zero, since hold at ff is as short on their logic side as on their macro side, and an offset there would only move that margin from one side to the other.
 
-Each macro's entry in ``constraints/skew_schedule.tcl`` names its two clock pins, the offset of -0.40 ns, the paths it serves (port registers to din0, addr0, csb0, web0, addr1 and csb1, and for the delay macros the butterfly's registers to din0) and the write hold at ff from the tables above as its reason. With -0.40 ns and the tree's tolerance of 0.15 ns early and 0.10 ns late, every macro clock pin arrives ahead of the earliest ordinary flop of R16 (-0.269 ns), so hold into a macro no longer depends on where its port registers fall. The smallest margin the offset costs is the delay128 loop, +1.865 ns at ss in the last column above.
+In that schedule each macro's entry (commit fe4ea56, ``constraints/skew_schedule.tcl``) names its two clock pins, the offset of -0.40 ns, the paths it serves (port registers to din0, addr0, csb0, web0, addr1 and csb1, and for the delay macros the butterfly's registers to din0) and the write hold at ff from the tables above as its reason. With -0.40 ns and the tree's tolerance of 0.15 ns early and 0.10 ns late, every macro clock pin arrives ahead of the earliest ordinary flop of R16 (-0.269 ns), so hold into a macro no longer depends on where its port registers fall. The smallest margin the offset costs is the delay128 loop, +1.865 ns at ss in the last column above.
 
 How the schedule is built
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock hook (``flow/cts_repair.tcl``) applies the schedule after the tree and the leaf splits, ahead of the sink balance. Each scheduled pin gets a group of its own, a ``clkbuf_16`` placed just outside the macro edge nearest to the pin that drives that pin alone. The two groups of a macro share a feed, a ``clkbuf_16`` beside the branch buffer that drives the entry's earliest group, on that branch buffer's input. The feed takes the place of the branch buffer with a lighter load, so the scheduled pins start ahead of their old groups. The sink balance leaves the scheduled groups out. After the tree balance, each is padded, or loses its pad, until it lies within 0.15 ns early and 0.10 ns late of the ordinary mean plus its offset, and the hook stops the flow with FLW-0943 if one does not. ``scripts/clock_report.tcl`` measures every listed pin against its offset on the routed database, and fails an entry more than 0.25 ns from it or beyond 1.5 ns.
+The clock hook (``flow/cts_repair.tcl``) applies a schedule after the tree and the leaf splits, ahead of the sink balance. Each scheduled pin gets a group of its own, a ``clkbuf_16`` placed just outside the macro edge nearest to the pin that drives that pin alone. The two groups of a macro share a feed, a ``clkbuf_16`` beside the branch buffer that drives the entry's earliest group, on that branch buffer's input. The feed takes the place of the branch buffer with a lighter load, so the scheduled pins start ahead of their old groups. The sink balance leaves the scheduled groups out. After the tree balance, each is padded, or loses its pad, until it lies within 0.15 ns early and 0.10 ns late of the ordinary mean plus its offset, and the hook stops the flow with FLW-0943 if one does not. ``scripts/clock_report.tcl`` measures every listed pin against its offset on the routed database, and fails an entry more than 0.25 ns from it or beyond 1.5 ns.
 
 Three other ways were tried from R16's placement before this one:
 
@@ -379,7 +379,12 @@ the same feed with relays every 1,200 um or less                 tree stage: win
 
 At the tree stage of R16's placement (placement parasitics, ss), the schedule as built gave macro clock-pin offsets of -0.387 to -0.501 ns, clock-pin slew of 0.07 to 0.10 ns on the macros, insertion delay of 3.461 ns and skew of 0.398 ns among the ordinary flops, against 3.440 and 0.360 ns without a schedule, and 981 hold buffers against 1,010. Write hold at ff on the macros was +0.313 to +0.382 ns, against +0.169 to +0.227 ns without a schedule, and the delay loops kept +2.990 and +3.030 ns of setup at ss. The window table's feed crosses about 2,600 um, and its groups' inputs see about 1.06 ns of slew at ss there, within the cells' 1.5 ns limit. The groups of R18's own tree saw up to 1.02 ns at the same distance once routed.
 
-The routed figures of the schedule are those of the release run in the README.
+Run R21 (commit fe4ea56) built this schedule from a clean checkout. Sign-off passed, with setup +0.541 ns and hold +0.086 ns, and the macro clock pins saw at most 0.313 ns of slew at ss. Two own checks failed:
+
+- Idle power was 15.1% of full load (15.333 of 101.864 mW) against 15%. The clock class rose by 0.745 mW over the run without a schedule, mostly the switching of the seven feed wires, which run from beside the clock mux to the macros next to the branch wires and toggle while acquisition is stopped.
+- The window table's pins routed at -0.679 and -0.696 ns, more than 0.25 ns from -0.40 ns. Its feed is the longest clock net of the block, and its extracted wire capacitance was 0.71 of the placement estimate on which the hook padded it.
+
+The other twelve pins routed at -0.332 to -0.571 ns, and insertion delay and skew were 3.441 and 0.560 ns. A schedule that meets idle power would need to add no wire that toggles while acquisition is stopped, for example by hanging each macro pin on an existing early group near it. That was not tried.
 
 Timing budgets
 --------------

@@ -4,13 +4,15 @@ Chitina-DCS is the dual-comb spectral-line tracking engine of a gas-analyzer SoC
 
 ![Routed layout, cells coloured by unit: window orange-yellow, FFT light blue, line phase green, fit orange, rotate-accumulate pink, host yellow, macros dark grey](doc/layout_routed.png)
 
-The picture is run R18 (a clean checkout built by `make finish` and then `make signoff`, on the 2,754 x 1,836 um core) after routing, fill and the ECO stage, drawn by `scripts/layout_picture.py` from `scripts/dump_boxes.tcl` (cells only, no wires). Pins are red.
+The picture is run R18 after routing, fill and the ECO stage, on the 2,754 x 1,836 um core (run R20 built the same database). It is drawn by `scripts/layout_picture.py` from `scripts/dump_boxes.tcl` (cells only, no wires). Pins are red.
 
 ## Targets and results
 
-Every figure below is from R18, `make finish` and then `make signoff` run in a fresh clone with an empty build folder (record `runs/r18_release_build.rst`). Its flow stages are those of commit 106e401 and its ECO stage, hand-off views, sign-off and own checks those of commit e2035d4. No input of the stages up to routing differs between the two. Figures marked extracted come from the ECO stage's routed database with its extracted parasitics. Every script, constraint and RTL file at head equals commit e2035d4's except one prerequisite in the Makefile (commit b8e4dda): R18 ran `make finish` and then `make signoff` in its clone, and `make signoff` at e2035d4 alone does not build the base variant's final database that sign-off's [frozen] table reads, as R19 showed. At head `make signoff` runs both steps, but no clean run of head has been made. The skew schedule was applied and held back again in between, for its own run R19 (see State).
+Every figure below is from R20, a single `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8` of commit 730f40c in a fresh clone with an empty build folder (record `runs/r20_release_build.rst`). It repeated R18 exactly: the same tree, the same ECO buffers, the same sign-off figures and the same `runs/signoff.csv`. Figures marked extracted come from the ECO stage's routed database with its extracted parasitics.
 
-| target (specification) | limit | measured in R18 | measured by |
+Head (commit 351fddd and the documents after it) differs from 730f40c in three flow scripts, none of them run clean from a checkout: the clock hook can build a skew schedule, and with the empty schedule at head its tree stage on R20's placement wrote R20's database (same checksum); the ECO stage also measures macro outputs at the slow corner, and on R20's routed database it selects R20's 17 nets in R20's order; and the hand-off timing models leave out the SDC's input drivers, which moved the ff model's arcs by 20 to 40 ps on R18's database. The schedule itself was built in run R21 (commit fe4ea56) and is held back (see State).
+
+| target (specification) | limit | measured in R20 | measured by |
 |---|---|---|---|
 | sustained cycles per fit | 512 | 512 | signoff bench |
 | last sample to fit | 700 cycles | 637 | signoff bench |
@@ -24,7 +26,7 @@ Every figure below is from R18, `make finish` and then `make signoff` run in a f
 | unchanged by the ECO: ports, logic, clock tree, pins, outline, met5 and via4 | no change | 8 of 8 unchanged | signoff frozen |
 | insertion delay at ss, extracted | 3.5 ns | 3.422 ns | clock_report.tcl |
 | skew among ordinary flops at ss, extracted | 0.6 ns | 0.515 ns | clock_report.tcl |
-| scheduled offsets | 1.5 ns | none scheduled in R18, macro pins -0.22 to +0.12 ns from the flops' mean | clock_report.tcl |
+| scheduled offsets | 1.5 ns | none scheduled, macro pins -0.22 to +0.12 ns from the flops' mean (R21 with the schedule: see State) | clock_report.tcl |
 | clock checks | port registers within 0.5 ns, pin slew 150 ps | 0.177 ns (core_clk at ss), 81.4 ps | signoff clocks |
 | hold buffers | 8% of standard-cell area | 1.17% (1,010 buffers) | hold_share.tcl |
 | idle standard-cell power | 15% of full load | 14.4% (idle 14.59 mW, full load 101.12 mW at tt) | idle_power.py |
@@ -42,19 +44,19 @@ Every figure below is from R18, `make finish` and then `make signoff` run in a f
 
 ## State
 
-The design is signed off on R18: `make finish` and then `make signoff` in a clean checkout gave SIGNOFF PASS at chitina_dcs, and every own check of the target passed on the same database. A single `make signoff` of a clean checkout of head, which now runs the same two steps, is still to be shown. `runs/signoff.csv` is R18's record, the worst setup and hold paths of each mode and corner are in `runs/r18_worst_paths.rst`, and `signoff/pending` is empty.
+The design is signed off on R20: one `make signoff` of a clean checkout of commit 730f40c gave SIGNOFF PASS at chitina_dcs, and every own check passed on the same database (hold buffers, idle power, insertion delay, skew, four-state, scan shift, floorplan and chains, SRAM input slew). `runs/signoff.csv` is its record (equal to R18's), the worst setup and hold paths of each mode and corner are in `runs/r18_worst_paths.rst` (the same database), and `signoff/pending` is empty. `signoff run signoff/chitina_dcs.toml --release` from this checkout on R20's results: RELEASE_VERDICT
 
 Closed: the specification (`doc/spec.rst`), the interface description (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model and its cases, the full-size RTL at FFT_WIDTH 13 (frozen at commit 41c027c), the self-checking testbench with coverage and mutants in CI, scan, the outline (2,754 x 1,836 um core, within the outline goal), the clock structure with idle power, insertion delay and hold buffers within target (`runs/r16_idle_power_tree.rst`), and the ECO stage, which buffers the nets that the routed wires and antenna diodes overload and routes clean (`runs/r18_eco_overloads.rst`). The hand-off views are written from the ECO stage's database and read back, with SDCs that read without the sign-off tool. The integration notes (`doc/integration.rst`) give pins, clocks, budgets, resets, scan, supplies and IR drop.
 
 Open:
 
-- The skew schedule (every SRAM clock pin 0.40 ns ahead of the flops' mean, for hold at ff on the macro inputs, commit 1819634) is not in the design. Its own run R19 (commit c42fe01, `runs/r19_skew_schedule.rst`) drove both clock pins of each SRAM from one buffer, and their slew reached 0.67 ns at ss (u_rotacc/u_bins/u_macro/clk0) against the 0.5 ns SRAM input limit. Sign-off electrical also failed there on one SRAM read output (u_fft/u_delay128/u_macro/dout1[0], 28.43 fF against 27.56 fF at ss), which the ECO stage's margin, on slew only, does not cover. `constraints/skew_schedule.tcl` therefore lists no offset.
-- Release 1.0 has not been made. `signoff run signoff/chitina_dcs.toml --release` on R18's results gave `SIGNOFF PASS chitina_dcs: 30 passed; not applicable: lock, rebuilt, levels, faults`, with `record` now compared against R18's own record. It ran in the run's clone, where no locked limits lie beside the project, so the lock comparison did not run there.
+- The skew schedule is not in the design, so release 1.0 has not been declared. The specification derives both clock pins of every SRAM 0.40 ns ahead of the flops' mean, for write hold at ff. Run R21 (commit fe4ea56, `runs/r21_skew_schedule.rst`) built it with a clock buffer for each SRAM clock pin, fed from beside its branch buffer, from a clean checkout: SIGNOFF PASS (setup +0.541 ns, hold +0.086 ns), SRAM input slew 0.313 ns, hold buffers 1.14%, insertion 3.441 ns, skew 0.560 ns, four-state, scan shift, floorplan and chains pass. Two own checks failed: idle power 15.1% of full load against 15% (the seven feed wires toggle while acquisition is stopped, +0.745 mW of clock power), and the window table's clock pins routed at -0.68 and -0.70 ns, more than 0.25 ns from the listed -0.40 ns (its 3,000 um feed had 0.71 of its estimated wire capacitance once extracted). Commit 351fddd empties the schedule again. The earlier attempt R19 put both pins of a macro on one buffer, and the far pin reached 0.67 ns of slew.
+- The ECO stage's check of macro outputs at the slow corner (R19 failed sign-off electrical on an SRAM read output that the timer had not reported) is in head and in R21, not in R20, where it selects the same nets.
 - The antenna margin of global routing is a flat 30%, and global routing places about 6,300 diodes. Deriving the margin needs each net's global-route ratios beside the routed ones, which was not done.
 - The ECO stage runs one round. A second round stopped with EST-0104 on R16, and the cause was not traced.
 - The rtl check's pass rests partly on random runs (244 of 31,644 points).
 - Two mutants survive in control logic (the fit sums' reset clear and one term of a clock-gate enable in the line unit). Neither is observable at the ports under the specification, and the bench may not reach inside the design (`runs/r16_bench_assertions.rst`).
-- Guiding the units by region was not tried.
+- The delay line's read bus (`delay128_read`, about 0.2 pF a bit) gives most of the ECO stage's buffers; its placement was not examined. Guiding the units by region was not tried.
 
 ## Using it
 
