@@ -147,21 +147,22 @@ utl::info FLW 945 "Leaf split: $splits clock buffers added, $root_splits root bu
 
 # SCHEDULED GROUPS
 # Each scheduled sink gets a group of its own: a clkbuf_16 that drives that sink alone, placed just outside the
-# macro edge nearest to the pin. An entry's groups share a feed: a clkbuf_16 beside the buffer that drives the
-# earliest ungated group holding one of the entry's sinks, on that buffer's input. The feed thus takes the place
-# of that buffer and arrives no later than its groups, since a negative offset needs the early side and a macro
-# clock pin can hang on a heavy branch that no pad delays (the window table's clk0 in run R16). Groups left
-# without sinks are removed.
+# macro edge nearest to the pin. Its input is the input net of whichever ungated group, within 400 um of the pin
+# and on the same clock, arrives earliest, the pin's own group included. Those are branch nets that already reach
+# the pin's neighbourhood, so the group adds little wire that toggles while acquisition is stopped, and it starts
+# at a branch's arrival, ahead of the groups that the sink balance pads. A negative offset needs that early side,
+# since a macro clock pin can hang on a heavy branch that no pad delays (the window table's clk0 in run R16).
 #
 # Earlier versions, each run from the placement of R16:
-# - One buffer beside the earliest group for both pins of a macro put the wire across the macro behind it, and
-#   the far pin reached 0.67 ns of slew at ss once routed (run R19).
-# - A group for each pin straight on the earliest group's input lengthened that branch's wire, and the latest
+# - One buffer beside the entry's earliest group for both pins of a macro put the wire across the macro behind
+#   it, and the far pin reached 0.67 ns of slew at ss once routed (run R19).
+# - A group for each pin on the entry's earliest group's input lengthened that branch's wire, and the latest
 #   sink came to 3.496 ns at the tree stage.
 # - A feed beside the earliest group, with its own stage ahead of the pins' groups, left the window table's clk0
-#   at -0.074 ns against -0.40.
-# - Relays every 1,200 um or less along the feed left the same pin at +0.004 ns. Without them, the window table's
-#   feed crosses about 2,600 um and its groups' inputs see about 1.06 ns of slew at ss, within the 1.5 ns limit.
+#   at -0.074 ns against -0.40, and relays along a feed beside its branch buffer left it at +0.004 ns.
+# - A feed beside the branch buffer of the entry's earliest group, without relays (run R21), met the schedule at
+#   the tree stage, but its seven feed wires ran beside the branches, idle power rose to 15.1% of full load, and
+#   the window table's 3,000 um feed routed 0.3 ns faster than its estimate.
 # A scheduled sink behind a clock gate has no group to leave, so it stops the flow.
 set group_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set pin_gap [expr {5 * [$block getDbUnitsPerMicron]}]
@@ -182,6 +183,10 @@ proc beside_pin {iterm master gap} {
     return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
 }
 
+# Ungated groups as the tree builder left them, the candidate feeds of the scheduled pins.
+set ::emptied {}
+set ::feed_radius [expr {400 * [$block getDbUnitsPerMicron]}]
+set ::group_insts [lmap inst [$block getInsts] {expr {[regexp {^(core|axi)_group_} [$inst getName]] ? $inst : [continue]}}]
 foreach entry $skew_schedule {
     set entry_name [dict get $entry name]
     set sinks {}
@@ -205,40 +210,52 @@ foreach entry $skew_schedule {
             dict set ::scheduled_pins [get_full_name $pin] $entry_name
         }
     }
-    set earliest [$block findInst [lindex [lsort -real -stride 2 -index 1 $groups] 0]]
-    set branch [[[$earliest findITerm A] getNet] getFirstOutput]
-    if {$branch eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[[$branch getInst] getMaster] getName]]} {
-        utl::error FLW 943 "Skew schedule entry $entry_name: the group [$earliest getName] hangs from no clock buffer."
-    }
-    set branch [$branch getInst]
-    set root [odb::dbInst_create $block $group_master [$branch getName]_${entry_name}_feed]
-    set feed [odb::dbNet_create $block [$branch getName]_${entry_name}_feed_clk]
-    $feed setSigType CLOCK
-    [$root findITerm A] connect [[$branch findITerm A] getNet]
-    [$root findITerm X] connect $feed
-    $root setLocation {*}[$branch getLocation]
-    $root setPlacementStatus PLACED
     foreach iterm $sinks {
-        set name [$earliest getName]_${entry_name}_[[$iterm getMTerm] getName]
+        # Candidate feeds: the input net of the pin's own group and of every ungated group of the same clock
+        # within 400 um of the pin; the earliest arrival wins.
+        set own [[[$iterm getNet] getFirstOutput] getInst]
+        set prefix [lindex [split [$own getName] _] 0]
+        lassign [beside_pin $iterm $group_master $pin_gap] px py
+        set best [$own findITerm A]
+        set best_arrival [get_property [get_pins [$best getName]] arrival_max_rise]
+        foreach cand $::group_insts {
+            if {![string match ${prefix}_group_* [$cand getName]] || [dict exists $::scheduled_groups [$cand getName]]} {
+                continue
+            }
+            lassign [$cand getLocation] cx cy
+            if {abs($cx - $px) + abs($cy - $py) > $::feed_radius} {
+                continue
+            }
+            set a [get_property [get_pins [[$cand findITerm A] getName]] arrival_max_rise]
+            if {$a < $best_arrival} {
+                set best [$cand findITerm A]
+                set best_arrival $a
+            }
+        }
+        set name [$own getName]_${entry_name}_[[$iterm getMTerm] getName]
         set group [odb::dbInst_create $block $group_master $name]
         set net [odb::dbNet_create $block ${name}_clk]
         $net setSigType CLOCK
-        [$group findITerm A] connect $feed
+        [$group findITerm A] connect [$best getNet]
         $iterm disconnect
         $iterm connect $net
         [$group findITerm X] connect $net
-        $group setLocation {*}[beside_pin $iterm $group_master $pin_gap]
+        $group setLocation $px $py
         $group setPlacementStatus PLACED
+        utl::report [format "Schedule feed %s from %s at %.3f ns" $name [[$best getInst] getName] $best_arrival]
         dict set ::scheduled_groups [$group getName] [list $entry_name [dict get $entry offset_ns]]
     }
-    foreach name [dict keys $groups] {
-        set old [$block findInst $name]
-        set old_net [[$old findITerm X] getNet]
-        if {![llength [lmap iterm [$old_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
-            [$old findITerm A] disconnect
-            odb::dbInst_destroy $old
-            odb::dbNet_destroy $old_net
-        }
+    lappend ::emptied {*}[dict keys $groups]
+}
+# Groups that the scheduled pins left without sinks are removed once every entry is placed, since a later
+# entry may still take its feed from one of them.
+foreach name [lsort -unique $::emptied] {
+    set old [$block findInst $name]
+    set old_net [[$old findITerm X] getNet]
+    if {![llength [lmap iterm [$old_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} {
+        [$old findITerm A] disconnect
+        odb::dbInst_destroy $old
+        odb::dbNet_destroy $old_net
     }
 }
 if {[llength $skew_schedule]} {
