@@ -364,27 +364,29 @@ In that schedule each macro's entry (commit fe4ea56, ``constraints/skew_schedule
 How the schedule is built
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock hook (``flow/cts_repair.tcl``) applies a schedule after the tree and the leaf splits, ahead of the sink balance. Each scheduled pin gets a group of its own, a ``clkbuf_16`` placed just outside the macro edge nearest to the pin that drives that pin alone. The two groups of a macro share a feed, a ``clkbuf_16`` beside the branch buffer that drives the entry's earliest group, on that branch buffer's input. The feed takes the place of the branch buffer with a lighter load, so the scheduled pins start ahead of their old groups. The sink balance leaves the scheduled groups out. After the tree balance, each is padded, or loses its pad, until it lies within 0.15 ns early and 0.10 ns late of the ordinary mean plus its offset, and the hook stops the flow with FLW-0943 if one does not. ``scripts/clock_report.tcl`` measures every listed pin against its offset on the routed database, and fails an entry more than 0.25 ns from it or beyond 1.5 ns.
+The clock hook (``flow/cts_repair.tcl``) applies a schedule after the tree and the leaf splits, ahead of the sink balance. Each scheduled pin gets a group of its own, a ``clkbuf_16`` placed just outside the macro edge nearest to the pin that drives that pin alone. Its input is the input net of whichever ungated group of the same clock within 400 um of the pin arrives earliest, the pin's own group included. That is a branch net that already reaches the pin's neighbourhood, so the new group adds little wire that toggles while acquisition is stopped, and it starts at a branch's arrival, ahead of the groups that the sink balance pads. The sink balance leaves the scheduled groups out. After the tree balance, each is padded, or loses its pad, until it lies within 0.15 ns early and 0.10 ns late of the ordinary mean plus its offset, and the hook stops the flow with FLW-0943 if one does not. ``scripts/clock_report.tcl`` measures every listed pin against its offset on the routed database, and fails an entry more than 0.25 ns from it or beyond 1.5 ns. With the empty schedule the hook builds the same tree as before it could build a schedule (the same database checksum at the tree stage of R20's placement).
 
-Three other ways were tried from R16's placement before this one:
+Versions tried from R16's placement (R20's is the same):
 
-=============================================================== ==============================================================
-version                                                         result
-=============================================================== ==============================================================
-one ``clkbuf_16`` beside the earliest group for both pins        run R19: the far pin 0.67 ns of slew at ss once routed
-a group for each pin, on the earliest group's input              tree stage: that branch slower, latest sink 3.496 ns
-a feed beside the earliest group, then a group for each pin      tree stage: window table clk0 at -0.074 ns
-the same feed with relays every 1,200 um or less                 tree stage: window table clk0 at +0.004 ns
-=============================================================== ==============================================================
+====================================================================== ==============================================================
+version                                                                result
+====================================================================== ==============================================================
+one ``clkbuf_16`` beside the earliest group for both pins               run R19: the far pin 0.67 ns of slew at ss once routed
+a group for each pin, on the entry's earliest group's input             tree stage: that branch slower, latest sink 3.496 ns
+a feed beside the earliest group, then a group for each pin             tree stage: window table clk0 at -0.074 ns
+a feed beside the earliest group's branch buffer, with relays           tree stage: window table clk0 at +0.004 ns
+a feed beside the earliest group's branch buffer, without relays        run R21: sign-off passed; idle power 15.1%, window offsets off
+a group for each pin on the earliest branch net within 400 um           tree stage only (the hook at head)
+====================================================================== ==============================================================
 
-At the tree stage of R16's placement (placement parasitics, ss), the schedule as built gave macro clock-pin offsets of -0.387 to -0.501 ns, clock-pin slew of 0.07 to 0.10 ns on the macros, insertion delay of 3.461 ns and skew of 0.398 ns among the ordinary flops, against 3.440 and 0.360 ns without a schedule, and 981 hold buffers against 1,010. Write hold at ff on the macros was +0.313 to +0.382 ns, against +0.169 to +0.227 ns without a schedule, and the delay loops kept +2.990 and +3.030 ns of setup at ss. The window table's feed crosses about 2,600 um, and its groups' inputs see about 1.06 ns of slew at ss there, within the cells' 1.5 ns limit. The groups of R18's own tree saw up to 1.02 ns at the same distance once routed.
-
-Run R21 (commit fe4ea56) built this schedule from a clean checkout. Sign-off passed, with setup +0.541 ns and hold +0.086 ns, and the macro clock pins saw at most 0.313 ns of slew at ss. Two own checks failed:
+Run R21 (commit fe4ea56) built the schedule with the fifth version from a clean checkout. At its tree stage the macro clock-pin offsets were -0.387 to -0.501 ns, insertion delay 3.461 ns and skew 0.398 ns, against 3.440 and 0.360 ns without a schedule. Write hold at ff on the macros was +0.313 to +0.382 ns there, against +0.169 to +0.227 ns without a schedule, and the delay loops kept +2.990 and +3.030 ns of setup at ss. Sign-off passed on the routed database, with setup +0.541 ns and hold +0.086 ns, and the macro clock pins saw at most 0.313 ns of slew at ss. Two own checks failed:
 
 - Idle power was 15.1% of full load (15.333 of 101.864 mW) against 15%. The clock class rose by 0.745 mW over the run without a schedule, mostly the switching of the seven feed wires, which run from beside the clock mux to the macros next to the branch wires and toggle while acquisition is stopped.
 - The window table's pins routed at -0.679 and -0.696 ns, more than 0.25 ns from -0.40 ns. Its feed is the longest clock net of the block, and its extracted wire capacitance was 0.71 of the placement estimate on which the hook padded it.
 
-The other twelve pins routed at -0.332 to -0.571 ns, and insertion delay and skew were 3.441 and 0.560 ns. A schedule that meets idle power would need to add no wire that toggles while acquisition is stopped, for example by hanging each macro pin on an existing early group near it. That was not tried.
+The other twelve pins routed at -0.332 to -0.571 ns, and insertion delay and skew were 3.441 and 0.560 ns.
+
+The sixth version, at the tree stage of R20's placement with R21's entries, gave offsets of -0.396 to -0.515 ns, insertion delay 3.440 ns, skew 0.360 ns, at most 0.10 ns of slew on the macro clock pins and 984 hold buffers. Vectorless clock power at tt on placement parasitics rose 0.3 mW over the tree without a schedule, where R21's feeds rose 0.8 mW by the same measure and 0.745 mW of idle power once routed. No full run of it has been made, so the schedule stays empty.
 
 Timing budgets
 --------------

@@ -69,5 +69,20 @@ Window offsets. The window table's feed is the longest clock net of the block (3
 Next
 ----
 
-- A schedule that stays within idle power cannot run new feed wires beside the branches. Candidates, none tried: hang each macro pin on an existing group that arrives early and sits near it, which adds no wire that toggles; or clock the SRAMs from a branch that stops with acquisition.
-- The hook's clock wire estimate can be calibrated from R21 (0.88 of met3's capacitance on the long nets), as the signal estimate was from R11; that would move every pad and needs its own run.
+A schedule that stays within idle power cannot run new feed wires beside the branches. Commit 9225371 gives each scheduled pin's group the input net of whichever ungated group within 400 um of the pin arrives earliest, the pin's own group included: a branch net that already reaches the pin's neighbourhood. Its tree stage on R20's placement with fe4ea56's entries (8 threads, and again at 3 threads with the same figures):
+
+========================================= ================= ================= ==================
+figure (ss, placement parasitics)         no schedule       R21's feeds (sk3) nearby branches
+========================================= ================= ================= ==================
+macro clock-pin offsets                   -0.10 to +0.07    -0.387 to -0.501  -0.396 to -0.515
+insertion delay                           3.440 ns          3.461 ns          3.440 ns
+skew among ordinary flops                 0.360 ns          0.398 ns          0.360 ns
+macro clock-pin slew                      not read          0.07 to 0.10 ns   at most 0.10 ns
+hold buffers                              1,010             981               984
+schedule pads                             none              16                26
+clock power at tt, vectorless             53.8 mW           54.6 mW           54.1 mW
+========================================= ================= ================= ==================
+
+The clock power column comes from ``report_power`` at tt on placement parasitics with every data input held still. It is not the idle power of the own check, which reads simulated activity on the routed database, but its rise over the run without a schedule (+0.8 mW for R21's feeds) matched the routed idle rise of R21 (+0.745 mW). The nearby branches add about 0.3 mW, which would leave idle power near 14.7% if that holds once routed. The longest new input wire is the window table's clk0 group, fed from ``core_group_3_1_0``'s branch, with 1.05 ns of slew at its input; R18's own groups saw up to 1.02 ns on such branches once routed. With the empty schedule at head the tree stage still writes R20's database (checksum ``4bf5ccb3``).
+
+Not yet done: a full run with the entries in place, which is the only way to see the routed offsets and idle power. The clock wire estimate of the hook can also be calibrated from R21 (0.88 of met3's capacitance on the long nets), as the signal estimate was from R11; that would move every pad and needs its own run.

@@ -10,7 +10,7 @@ The picture is run R18 after routing, fill and the ECO stage, on the 2,754 x 1,8
 
 Every figure below is from R20, a single `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8` of commit 730f40c in a fresh clone with an empty build folder (record `runs/r20_release_build.rst`). It repeated R18 exactly: the same tree, the same ECO buffers, the same sign-off figures and the same `runs/signoff.csv`. Figures marked extracted come from the ECO stage's routed database with its extracted parasitics.
 
-Head (commit 351fddd and the documents after it) differs from 730f40c in three flow scripts, none of them run clean from a checkout: the clock hook can build a skew schedule, and with the empty schedule at head its tree stage on R20's placement wrote R20's database (same checksum); the ECO stage also measures macro outputs at the slow corner, and on R20's routed database it selects R20's 17 nets in R20's order; and the hand-off timing models leave out the SDC's input drivers, which moved the ff model's arcs by 20 to 40 ps on R18's database. The schedule itself was built in run R21 (commit fe4ea56) and is held back (see State).
+Head differs from 730f40c in three flow scripts, none of them run clean from a checkout: the clock hook can build a skew schedule, and with the empty schedule at head its tree stage on R20's placement writes R20's database (same checksum, commit 9225371); the ECO stage also measures macro outputs at the slow corner, and on R20's routed database it selects R20's 17 nets in R20's order; and the hand-off timing models leave out the SDC's input drivers, which moved the ff model's arcs by 20 to 40 ps on R18's database. The schedule itself was built in run R21 (commit fe4ea56) and is held back (see State).
 
 | target (specification) | limit | measured in R20 | measured by |
 |---|---|---|---|
@@ -50,7 +50,7 @@ Closed: the specification (`doc/spec.rst`), the interface description (`doc/inte
 
 Open:
 
-- The skew schedule is not in the design, so release 1.0 has not been declared. The specification derives both clock pins of every SRAM 0.40 ns ahead of the flops' mean, for write hold at ff. Run R21 (commit fe4ea56, `runs/r21_skew_schedule.rst`) built it with a clock buffer for each SRAM clock pin, fed from beside its branch buffer, from a clean checkout: SIGNOFF PASS (setup +0.541 ns, hold +0.086 ns), SRAM input slew 0.313 ns, hold buffers 1.14%, insertion 3.441 ns, skew 0.560 ns, four-state, scan shift, floorplan and chains pass. Two own checks failed: idle power 15.1% of full load against 15% (the seven feed wires toggle while acquisition is stopped, +0.745 mW of clock power), and the window table's clock pins routed at -0.68 and -0.70 ns, more than 0.25 ns from the listed -0.40 ns (its 3,000 um feed had 0.71 of its estimated wire capacitance once extracted). Commit 351fddd empties the schedule again. The earlier attempt R19 put both pins of a macro on one buffer, and the far pin reached 0.67 ns of slew.
+- The skew schedule is not in the design, so release 1.0 has not been declared. The specification derives both clock pins of every SRAM 0.40 ns ahead of the flops' mean, for write hold at ff. Run R21 (commit fe4ea56, `runs/r21_skew_schedule.rst`) built it with a clock buffer for each SRAM clock pin, fed from beside its branch buffer, from a clean checkout: SIGNOFF PASS (setup +0.541 ns, hold +0.086 ns), SRAM input slew 0.313 ns, hold buffers 1.14%, insertion 3.441 ns, skew 0.560 ns, four-state, scan shift, floorplan and chains pass. Two own checks failed: idle power 15.1% of full load against 15% (the seven feed wires toggle while acquisition is stopped, +0.745 mW of clock power), and the window table's clock pins routed at -0.68 and -0.70 ns, more than 0.25 ns from the listed -0.40 ns (its 3,000 um feed had 0.71 of its estimated wire capacitance once extracted). Commit 351fddd empties the schedule again. The earlier attempt R19 put both pins of a macro on one buffer, and the far pin reached 0.67 ns of slew. Commit 9225371 feeds each pin's group from the earliest branch net within 400 um of the pin instead, which adds little toggling wire: with R21's entries its tree stage gave offsets of -0.40 to -0.52 ns, insertion 3.440 ns, skew 0.360 ns and about 0.3 mW more clock power (R21's feeds: 0.8 mW by the same estimate). It has had no full run, so the schedule stays empty at head; with the empty schedule the tree stage still writes R20's database.
 - The ECO stage's check of macro outputs at the slow corner (R19 failed sign-off electrical on an SRAM read output that the timer had not reported) is in head and in R21, not in R20, where it selects the same nets.
 - The antenna margin of global routing is a flat 30%, and global routing places about 6,300 diodes. Deriving the margin needs each net's global-route ratios beside the routed ones, which was not done.
 - The ECO stage runs one round. A second round stopped with EST-0104 on R16, and the cause was not traced.
