@@ -27,7 +27,11 @@ Verdict
 Release bars
 ------------
 
-``signoff run signoff/chitina_dcs.toml --release -D flow=<R20's flow folder> -j 4`` was run from the project's checkout at commit 351fddd, on R20's results. Its verdict is in the README. Commit 351fddd differs from 730f40c in the flow scripts (the clock hook, the ECO stage, the hand-off script), in ``constraints/skew_schedule.tcl`` by comments only, and in documents. Sign-off reads none of those scripts.
+``signoff run signoff/chitina_dcs.toml --release -D flow=<R20's flow folder> -j 4`` was run from the project's checkout at commit 351fddd, on R20's results::
+
+    SIGNOFF PASS chitina_dcs: 31 passed; not applicable: rebuilt, levels, faults
+
+``lock`` compared the locked limits and passed, and ``record`` compared R20's results with the committed record and passed. Commit 351fddd differs from 730f40c in the flow scripts (the clock hook, the ECO stage, the hand-off script), in ``constraints/skew_schedule.tcl`` by comments only, and in documents. Sign-off reads none of those scripts.
 
 How head relates to R20
 -----------------------

@@ -85,4 +85,17 @@ clock power at tt, vectorless             53.8 mW           54.6 mW           54
 
 The clock power column comes from ``report_power`` at tt on placement parasitics with every data input held still. It is not the idle power of the own check, which reads simulated activity on the routed database, but its rise over the run without a schedule (+0.8 mW for R21's feeds) matched the routed idle rise of R21 (+0.745 mW). The nearby branches add about 0.3 mW, which would leave idle power near 14.7% if that holds once routed. The longest new input wire is the window table's clk0 group, fed from ``core_group_3_1_0``'s branch, with 1.05 ns of slew at its input; R18's own groups saw up to 1.02 ns on such branches once routed. With the empty schedule at head the tree stage still writes R20's database (checksum ``4bf5ccb3``).
 
+Global routing gives a better estimate than placement. A session that routed each tree-stage database globally with the flow's settings and timed it on global-route parasitics (ss, no extraction) gave:
+
+============================== ====================== ====================== ======================
+figure                         R21's feeds (sk3)      R21 routed, extracted  nearby branches (sk9)
+============================== ====================== ====================== ======================
+macro clock-pin offsets        -0.289 to -0.572 ns    -0.332 to -0.696 ns    -0.308 to -0.591 ns
+window table clk0, clk1        -0.563, -0.572 ns      -0.679, -0.696 ns      -0.570, -0.444 ns
+skew among ordinary flops      0.471 ns               0.560 ns               0.467 ns
+insertion delay                3.464 ns               3.441 ns               3.442 ns
+============================== ====================== ====================== ======================
+
+From the tree stage to global routing the offsets of both versions moved by up to 0.11 ns, and for R21 the routed pins moved up to another 0.12 ns. The nearby-branch version's earliest pin at global routing (``u_fft/u_delay256/u_macro/clk0``, -0.591 ns) is therefore likely to end near or past the clock report's 0.25 ns from -0.40 ns once routed. Padding each scheduled group to its offset on global-route parasitics, or aiming it late by the drift seen here, would address that; neither has been written.
+
 Not yet done: a full run with the entries in place, which is the only way to see the routed offsets and idle power. The clock wire estimate of the hook can also be calibrated from R21 (0.88 of met3's capacitance on the long nets), as the signal estimate was from R11; that would move every pad and needs its own run.

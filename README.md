@@ -44,13 +44,13 @@ Head differs from 730f40c in three flow scripts, none of them run clean from a c
 
 ## State
 
-The design is signed off on R20: one `make signoff` of a clean checkout of commit 730f40c gave SIGNOFF PASS at chitina_dcs, and every own check passed on the same database (hold buffers, idle power, insertion delay, skew, four-state, scan shift, floorplan and chains, SRAM input slew). `runs/signoff.csv` is its record (equal to R18's), the worst setup and hold paths of each mode and corner are in `runs/r18_worst_paths.rst` (the same database), and `signoff/pending` is empty. `signoff run signoff/chitina_dcs.toml --release` from this checkout on R20's results: RELEASE_VERDICT
+The design is signed off on R20: one `make signoff` of a clean checkout of commit 730f40c gave SIGNOFF PASS at chitina_dcs, and every own check passed on the same database (hold buffers, idle power, insertion delay, skew, four-state, scan shift, floorplan and chains, SRAM input slew). `runs/signoff.csv` is its record (equal to R18's), the worst setup and hold paths of each mode and corner are in `runs/r18_worst_paths.rst` (the same database), and `signoff/pending` is empty. `signoff run signoff/chitina_dcs.toml --release -D flow=<R20's flow folder> -j 4`, run from this checkout at commit 351fddd on R20's results, gave `SIGNOFF PASS chitina_dcs: 31 passed; not applicable: rebuilt, levels, faults`, with the locked limits and R20's record compared. That is sign-off's release bar on R20, not release 1.0, which waits for the skew schedule (below).
 
 Closed: the specification (`doc/spec.rst`), the interface description (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model and its cases, the full-size RTL at FFT_WIDTH 13 (frozen at commit 41c027c), the self-checking testbench with coverage and mutants in CI, scan, the outline (2,754 x 1,836 um core, within the outline goal), the clock structure with idle power, insertion delay and hold buffers within target (`runs/r16_idle_power_tree.rst`), and the ECO stage, which buffers the nets that the routed wires and antenna diodes overload and routes clean (`runs/r18_eco_overloads.rst`). The hand-off views are written from the ECO stage's database and read back, with SDCs that read without the sign-off tool. The integration notes (`doc/integration.rst`) give pins, clocks, budgets, resets, scan, supplies and IR drop.
 
 Open:
 
-- The skew schedule is not in the design, so release 1.0 has not been declared. The specification derives both clock pins of every SRAM 0.40 ns ahead of the flops' mean, for write hold at ff. Run R21 (commit fe4ea56, `runs/r21_skew_schedule.rst`) built it with a clock buffer for each SRAM clock pin, fed from beside its branch buffer, from a clean checkout: SIGNOFF PASS (setup +0.541 ns, hold +0.086 ns), SRAM input slew 0.313 ns, hold buffers 1.14%, insertion 3.441 ns, skew 0.560 ns, four-state, scan shift, floorplan and chains pass. Two own checks failed: idle power 15.1% of full load against 15% (the seven feed wires toggle while acquisition is stopped, +0.745 mW of clock power), and the window table's clock pins routed at -0.68 and -0.70 ns, more than 0.25 ns from the listed -0.40 ns (its 3,000 um feed had 0.71 of its estimated wire capacitance once extracted). Commit 351fddd empties the schedule again. The earlier attempt R19 put both pins of a macro on one buffer, and the far pin reached 0.67 ns of slew. Commit 9225371 feeds each pin's group from the earliest branch net within 400 um of the pin instead, which adds little toggling wire: with R21's entries its tree stage gave offsets of -0.40 to -0.52 ns, insertion 3.440 ns, skew 0.360 ns and about 0.3 mW more clock power (R21's feeds: 0.8 mW by the same estimate). It has had no full run, so the schedule stays empty at head; with the empty schedule the tree stage still writes R20's database.
+- The skew schedule is not in the design, so release 1.0 has not been declared. The specification derives both clock pins of every SRAM 0.40 ns ahead of the flops' mean, for write hold at ff. Run R21 (commit fe4ea56, `runs/r21_skew_schedule.rst`) built it with a clock buffer for each SRAM clock pin, fed from beside its branch buffer, from a clean checkout: SIGNOFF PASS (setup +0.541 ns, hold +0.086 ns), SRAM input slew 0.313 ns, hold buffers 1.14%, insertion 3.441 ns, skew 0.560 ns, four-state, scan shift, floorplan and chains pass. Two own checks failed: idle power 15.1% of full load against 15% (the seven feed wires toggle while acquisition is stopped, +0.745 mW of clock power), and the window table's clock pins routed at -0.68 and -0.70 ns, more than 0.25 ns from the listed -0.40 ns (its 3,000 um feed had 0.71 of its estimated wire capacitance once extracted). Commit 351fddd empties the schedule again. The earlier attempt R19 put both pins of a macro on one buffer, and the far pin reached 0.67 ns of slew. Commit 9225371 feeds each pin's group from the earliest branch net within 400 um of the pin instead, which adds little toggling wire: with R21's entries its tree stage gave offsets of -0.40 to -0.52 ns, insertion 3.440 ns, skew 0.360 ns and about 0.3 mW more clock power (R21's feeds: 0.8 mW by the same estimate). Timed on global-route parasitics, its earliest pin reads -0.591 ns, where R21's routed pins ended up to 0.12 ns earlier than that estimate, so it may still miss the 0.25 ns tolerance once routed. It has had no full run, so the schedule stays empty at head; with the empty schedule the tree stage still writes R20's database.
 - The ECO stage's check of macro outputs at the slow corner (R19 failed sign-off electrical on an SRAM read output that the timer had not reported) is in head and in R21, not in R20, where it selects the same nets.
 - The antenna margin of global routing is a flat 30%, and global routing places about 6,300 diodes. Deriving the margin needs each net's global-route ratios beside the routed ones, which was not done.
 - The ECO stage runs one round. A second round stopped with EST-0104 on R16, and the cause was not traced.
