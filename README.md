@@ -10,7 +10,7 @@ The picture is run R18 after routing, fill and the ECO stage, on the 2,754 x 1,8
 
 Every figure below is from R20, a single `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8` of commit 730f40c in a fresh clone with an empty build folder (record `runs/r20_release_build.rst`). It repeated R18 exactly: the same tree, the same ECO buffers, the same sign-off figures and the same `runs/signoff.csv`. Figures marked extracted come from the ECO stage's routed database with its extracted parasitics.
 
-Head differs from 730f40c in three flow scripts, none of them run clean from a checkout: the clock hook can build a skew schedule, and with the empty schedule at head its tree stage on R20's placement writes R20's database (same checksum, commit 9225371); the ECO stage also measures macro outputs at the slow corner, and on R20's routed database it selects R20's 17 nets in R20's order; and the hand-off timing models leave out the SDC's input drivers, which moved the ff model's arcs by 20 to 40 ps on R18's database. The schedule itself was built in run R21 (commit fe4ea56) and is held back (see State).
+Head differs from 730f40c in three flow scripts. R21 ran head's hand-off script (its views read back) and earlier forms of the other two from a clean checkout, and no clean run of head itself has been made: the clock hook can build a skew schedule, and with the empty schedule at head its tree stage on R20's placement writes R20's database (same checksum, commit 9225371); the ECO stage also measures macro outputs at the slow corner, and on R20's routed database it selects R20's 17 nets in R20's order; and the hand-off timing models leave out the SDC's input drivers, which moved the ff model's arcs by 20 to 40 ps on R18's database. The schedule itself was built in run R21 (commit fe4ea56) and is held back (see State).
 
 | target (specification) | limit | measured in R20 | measured by |
 |---|---|---|---|
