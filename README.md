@@ -62,7 +62,7 @@ Open:
 
 Tools: the installed `signoff` command (the project's sign-off, required), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with slang, OpenROAD, Verilator and Icarus Verilog, Python 3 with NumPy, and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`.
 
-The test command, which CI runs through `.ci/run` (a rehearsal in a fresh clone of 0b854ed from a bare environment with an empty HOME passed in 14 minutes):
+The test command, which CI runs through `.ci/run` (a rehearsal in a fresh clone of 9fc0628 from a bare environment with an empty HOME passed in 15 minutes):
 
     make ci
 
