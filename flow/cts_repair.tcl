@@ -548,43 +548,96 @@ proc schedule_gaps {} {
     return $gaps
 }
 
-# Trims edit the database directly, so they are settled before the next pad goes in.
-set schedule_pads 0
-set schedule_trims 0
-for {set round 0} {$round < 6 && [dict size $::scheduled_groups]} {incr round} {
-    set changed 0
-    foreach gap [schedule_gaps] {
-        lassign $gap inst lateness
-        if {$lateness > 0.1 && [unpad $inst]} {
-            incr schedule_trims
-            incr changed
-        }
-    }
-    if {!$changed} {
+# Trims edit the database directly, so they are settled before the next pad goes in. Each round reads the
+# arrivals with the parasitics that the given command estimates, and the edits of a round stand between the
+# commands given to open and close them.
+proc schedule_rounds {measure open close rounds} {
+    set pads 0
+    set trims 0
+    for {set round 0} {$round < $rounds} {incr round} {
+        {*}$measure
+        {*}$open
+        set changed 0
         foreach gap [schedule_gaps] {
             lassign $gap inst lateness
-            if {$lateness < -0.15} {
-                incr schedule_pads [pad $inst [expr {-$lateness - 0.05}] clock_pad]
+            if {$lateness > 0.1 && [unpad $inst]} {
+                incr trims
                 incr changed
             }
         }
+        if {!$changed} {
+            foreach gap [schedule_gaps] {
+                lassign $gap inst lateness
+                if {$lateness < -0.15} {
+                    incr pads [pad $inst [expr {-$lateness - 0.05}] clock_pad]
+                    incr changed
+                }
+            }
+        }
+        if {$changed} {
+            settle
+        }
+        {*}$close
+        if {!$changed} {
+            break
+        }
     }
-    if {!$changed} {
-        break
-    }
-    settle
+    {*}$measure
+    return [list $pads $trims]
 }
-foreach gap [schedule_gaps] {
-    lassign $gap inst lateness entry_name offset
-    set line [format "Skew schedule %s: %s %+.3f ns from the ordinary mean, listed %+.3f." $entry_name [$inst getName] \
-        [expr {$offset + $lateness}] $offset]
-    if {$lateness < -0.15 || $lateness > 0.1} {
-        utl::error FLW 943 "$line It is not within 0.15 ns early or 0.1 ns late."
+
+# One line for each scheduled group; out of its window the placement estimate stops the flow, global routes warn.
+proc schedule_lines {parasitics stop} {
+    foreach gap [schedule_gaps] {
+        lassign $gap inst lateness entry_name offset
+        set line [format "Skew schedule %s: %s %+.3f ns from the ordinary mean on %s, listed %+.3f." $entry_name \
+            [$inst getName] [expr {$offset + $lateness}] $parasitics $offset]
+        if {$lateness < -0.15 || $lateness > 0.1} {
+            if {$stop} {
+                utl::error FLW 943 "$line It is not within 0.15 ns early or 0.1 ns late."
+            }
+            utl::warn FLW 960 "$line It is not within 0.15 ns early or 0.1 ns late."
+        } else {
+            utl::info FLW 950 $line
+        }
     }
-    utl::info FLW 950 $line
 }
+
 if {[dict size $::scheduled_groups]} {
-    utl::info FLW 951 "Skew schedule: $schedule_pads pads added, $schedule_trims removed."
+    lassign [schedule_rounds {estimate_parasitics -placement} {} {} 6] schedule_pads schedule_trims
+    schedule_lines {placement estimates} 1
+    utl::info FLW 951 "Skew schedule: $schedule_pads pads added, $schedule_trims removed on placement estimates."
+}
+
+# SCHEDULED OFFSETS ON GLOBAL ROUTES
+# Placement estimates take every clock wire with met3's values. Routed, the scheduled pins of run R21 arrived
+# up to 0.23 ns earlier against the ordinary mean than on those estimates, and a tree-stage trial with each pin's
+# group fed from a nearby branch moved by -0.11 to +0.10 ns from placement estimates to global routes. The
+# schedule is therefore met again on global routes, made as the routing stage makes them (its layer
+# adjustments, clock nets on the default rule). The block is routed once, and the nets that each round's pads
+# and legalization touch are routed again incrementally: a second full call left 115 nets with pins off their
+# routes, the axi_clk root among them (EST-0026). The routes are then discarded: the clock nets get their rules
+# back, and the stage goes on with placement estimates.
+if {[dict size $::scheduled_groups]} {
+    set clock_rules {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            lappend clock_rules [$net getName] [$net getNonDefaultRule]
+        }
+    }
+    source $::env(PROJECT_DIR)/flow/global_route.tcl
+    global_route -congestion_iterations 100
+    lassign [schedule_rounds {estimate_parasitics -global_routing} {global_route -start_incremental} \
+        {global_route -end_incremental -congestion_iterations 100} 3] schedule_pads schedule_trims
+    schedule_lines {global routes} 0
+    utl::info FLW 961 "Skew schedule: $schedule_pads pads added, $schedule_trims removed on global routes."
+    foreach {name rule} $clock_rules {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net ne "NULL"} {
+            $net setNonDefaultRule $rule
+        }
+    }
+    estimate_parasitics -placement
 }
 
 # PORT BUDGETS AFTER THE TREE
