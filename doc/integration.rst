@@ -15,12 +15,12 @@ file                                 content
 ``chitina_dcs_shift.sdc``            scan shift constraints, resolved in the same way
 ==================================== ===============================================================
 
-Every figure below is from run R18, the clean-checkout ``make signoff`` of commit e2035d4, on the ECO stage's routed database and its sign-off run. Run R20, a single ``make signoff`` of a clean checkout of commit 730f40c, repeated R18 exactly (the same databases, sign-off figures and record), so the figures hold for it too. The timing models of the hand-off that head writes leave out the SDC's input drivers, and were not rebuilt for R20. That database is the final one, and the views above were written from it.
+Every figure below is from run R22, the clean-checkout ``make signoff`` of commit 9425343, on the ECO stage's routed database and its sign-off run, unless it names another run. That database is the final one of release 1.0, and the views above were written from it by the same run.
 
 Pins
 ----
 
-Signal pins are on met2 at the north and south edges and on met3 at the east and west edges. Positions are pin centres along the edge in um from the die's south-west corner (x on north and south, y on east and west), read from R18's final database. Within a range the bits are not in index order, so the abstract gives each bit's place.
+Signal pins are on met2 at the north and south edges and on met3 at the east and west edges. Positions are pin centres along the edge in um from the die's south-west corner (x on north and south, y on east and west), read from R22's final database (R18's and R20's are the same). Within a range the bits are not in index order, so the abstract gives each bit's place.
 
 ======================= ===== ====== ===== ======================
 pins                    bits  side   layer position (um)
@@ -79,32 +79,46 @@ The table gives the late rising arrival at each sink, measured from the block's 
 ========== ============= =========== =========== =========== ============ ==========
 clock      corner        min (ns)    mean (ns)   max (ns)    mean arrival skew (ns)
 ========== ============= =========== =========== =========== ============ ==========
-core_clk   ss_100C_1v60  2.907       3.175       3.423       3.028        0.516
-core_clk   tt_025C_1v80  1.613       1.760       1.905       1.679        0.292
-core_clk   ff_n40C_1v95  1.073       1.167       1.254       1.113        0.181
-axi_clk    ss_100C_1v60  3.131       3.214       3.299       3.064        0.168
-axi_clk    tt_025C_1v80  1.715       1.773       1.849       1.691        0.134
-axi_clk    ff_n40C_1v95  1.132       1.169       1.221       1.114        0.089
-scan_clk   ss_100C_1v60  3.159       3.427       3.674       3.268        0.516
-scan_clk   tt_025C_1v80  1.749       1.896       2.041       1.808        0.292
-scan_clk   ff_n40C_1v95  1.162       1.256       1.342       1.197        0.181
+core_clk   ss_100C_1v60  2.592       3.159       3.456       3.013        0.540
+core_clk   tt_025C_1v80  1.444       1.749       1.921       1.669        0.315
+core_clk   ff_n40C_1v95  0.964       1.161       1.267       1.108        0.199
+axi_clk    ss_100C_1v60  3.072       3.185       3.262       3.037        0.191
+axi_clk    tt_025C_1v80  1.706       1.765       1.837       1.683        0.131
+axi_clk    ff_n40C_1v95  1.125       1.163       1.213       1.109        0.087
+scan_clk   ss_100C_1v60  2.844       3.411       3.708       3.253        0.540
+scan_clk   tt_025C_1v80  1.580       1.886       2.057       1.799        0.315
+scan_clk   ff_n40C_1v95  1.053       1.250       1.355       1.192        0.199
 ========== ============= =========== =========== =========== ============ ==========
 
-Across both functional trees the registers spread 0.516 ns at ss, 0.292 ns at tt and 0.181 ns at ff, and the core_clk mean sits 0.039, 0.014 and 0.002 ns ahead of the axi_clk mean. The specification's limits at ss (3.5 ns insertion, 0.6 ns skew among ordinary flops) hold on R18. The macro clock pins arrive -0.217 to +0.119 ns from the registers' mean at ss, -0.124 to +0.098 ns at tt and -0.083 to +0.073 ns at ff.
+The minimum of core_clk and scan_clk is a macro clock pin, which the skew schedule clocks early (see `Skew schedule`_). Across both functional trees the registers spread 0.540 ns at ss, 0.315 ns at tt and 0.199 ns at ff, and the core_clk mean sits 0.026, 0.016 and 0.002 ns ahead of the axi_clk mean. The specification's limits at ss (3.5 ns insertion, 0.6 ns skew among ordinary flops) hold on R22. The macro clock pins arrive -0.567 to -0.344 ns from the registers' mean at ss, -0.305 to -0.181 ns at tt and -0.197 to -0.123 ns at ff.
 
-Sign-off on R18 found the port registers within 0.177 ns of the mean for core_clk and 0.084 ns for axi_clk at ss (limits 0.5 and 0.72 ns), 0.225 ns for scan_clk in shift (limit 1.5 ns), and a worst clock pin slew of 81.4 ps at tt (limit 150 ps).
+Sign-off on R22 found the port registers within 0.190 ns of the mean for core_clk and 0.113 ns for axi_clk at ss (limits 0.5 and 0.72 ns), 0.237 ns for scan_clk in shift (limit 1.5 ns), and a worst clock pin slew of 80.2 ps at tt (limit 150 ps).
 
-The Liberty models carry their own clock tree path arcs. In R18's ss model the core_clk arc is 3.259 ns (rise) and the axi_clk arc 3.140 ns. We did not trace how the model writer picks them, so balancing should use the mean arrivals above.
+The Liberty models carry their own clock tree path arcs. In R22's ss model the core_clk arc is 3.223 ns (max, rise) and the axi_clk arc 3.047 ns. We did not trace how the model writer picks them, so balancing should use the mean arrivals above.
 
 Skew schedule
 -------------
 
-In R18 the skew schedule lists no offset. It is ``constraints/skew_schedule.tcl`` in the project, where it holds an empty list, and each hand-off SDC repeats it as comments ending in "Scheduled offsets: none". After the tree every macro read and write keeps its setup slack at ss and hold into the macros is repaired like any other path, so each macro clock pin and port register is clocked with the ordinary flops. The specification allows scheduled offsets of up to 1.5 ns, each to be listed with the path it serves. A schedule with every SRAM clock pin 0.40 ns early was tried in runs R19 and R21 and is not in the signed-off database: R21 passed sign-off with it, but its extra clock wires raised idle power to 15.1% of full load, over the 15% target (see the specification's section "Skew schedule").
+The skew schedule is ``constraints/skew_schedule.tcl`` in the project, and each hand-off SDC repeats it as comments, entry by entry, with its pins, offset, path and reason. It clocks both pins of each SRAM 0.40 ns ahead of the ordinary registers' mean at ss, for hold at ff on the macro inputs, which come straight from port registers; the offset is taken from write setup, read hold and the delay loops, which keep nanoseconds. The port registers themselves keep the ordinary clock, so the port budgets below are unaffected.
+
+========================= ================================= ========= ============================
+entry                     pins                              listed    R22 at ss, extracted
+========================= ================================= ========= ============================
+window_table              ``u_window/u_table/u_macro``      -0.40 ns  clk0 -0.480, clk1 -0.458
+delay256                  ``u_fft/u_delay256/u_macro``      -0.40 ns  clk0 -0.355, clk1 -0.386
+delay128                  ``u_fft/u_delay128/u_macro``      -0.40 ns  clk0 -0.346, clk1 -0.356
+twiddle                   ``u_fft/u_twiddle/u_macro``       -0.40 ns  clk0 -0.378, clk1 -0.498
+bins                      ``u_rotacc/u_bins/u_macro``       -0.40 ns  clk0 -0.399, clk1 -0.398
+accum_i                   ``u_rotacc/u_accum_i/u_macro``    -0.40 ns  clk0 -0.413, clk1 -0.383
+accum_q                   ``u_rotacc/u_accum_q/u_macro``    -0.40 ns  clk0 -0.518, clk1 -0.568
+========================= ================================= ========= ============================
+
+The last column is ``scripts/clock_report.tcl`` on R22's final database with the flow's extraction: each pin's late arrival less the mean of the 10,595 ordinary flops (3.158 ns). The clock report holds each pin within 0.25 ns of its listed offset, since the macro paths were judged with the offset in place. The offsets are internal to the block: a chip session that times the block from its netlist and SPEF sees them in the propagated clock, and the port arcs of the Liberty models start or end at port registers, which the schedule leaves on the ordinary clock. Nothing outside the block needs to follow them.
 
 Port budgets
 ------------
 
-The budgets are external delays in the two SDCs. Each is set with a reference pin at the register nearest the clock's mean arrival, so it counts from the rising edge of its clock as that edge reaches the block's registers, not from the pin. A neighbour balanced to the mean arrival therefore sees the budget as a plain share of the cycle. With R18's sign-off parasitics at ss the registers are ``u_fit/u_prediction/q[2]$_DFF_P_`` for core_clk (3.028 ns), ``u_host/u_axi/awaddr_q[11]$_DFF_P_`` for axi_clk (3.064 ns) and ``u_fft/u_stage3/g_word[42].word[3]$_DFF_P_`` for scan_clk (3.268 ns). Sign-off picks the register again at each corner. The hand-off SDCs are resolved once at ss on the flow's own extraction and name the register chosen there. In R18 these are ``u_fft/u_stage3/g_word[42].word[9]$_DFF_P_`` for core_clk, ``u_host/u_axi/awaddr_q[11]$_DFF_P_`` for axi_clk and ``u_fft/u_stage3/g_word[29].word[2]$_DFF_P_`` for scan_clk. Setup uncertainty is 0.36 ns and hold uncertainty 0.05 ns on every clock. Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and every output carries 10 fF.
+The budgets are external delays in the two SDCs. Each is set with a reference pin at the register nearest the clock's mean arrival, so it counts from the rising edge of its clock as that edge reaches the block's registers, not from the pin. A neighbour balanced to the mean arrival therefore sees the budget as a plain share of the cycle. With R22's sign-off parasitics at ss the registers are ``u_rotacc/g_iteration[3].u_stage/z_out[6]$_DFF_P_`` for core_clk (3.013 ns), ``u_host/u_axi/s_axi_rdata[28]$_SDFF_PP0_`` for axi_clk (3.037 ns) and ``u_fft/u_stage5/g_word[0].word[1]$_DFF_P_`` for scan_clk (3.253 ns). Sign-off picks the register again at each corner. The hand-off SDCs are resolved once at ss on the flow's own extraction and name the register chosen there. In R22 these are ``u_fft/u_stage3/g_word[42].word[18]$_DFF_P_`` for core_clk, ``u_host/u_axi/s_axi_rdata[29]$_SDFF_PP0_`` for axi_clk and ``u_rotacc/g_iteration[3].u_stage/z_out[6]$_DFF_P_`` for scan_clk. Setup uncertainty is 0.36 ns and hold uncertainty 0.05 ns on every clock. Inputs are driven by ``sky130_fd_sc_hd__buf_4`` and every output carries 10 fF.
 
 ========================================== ====== ========== =========== =========== ==============================
 ports                                      mode   edge       max (ns)    min (ns)    note
@@ -156,7 +170,7 @@ core_clk     running      held low
 axi_clk      running      held low
 ============ ============ ============ ===================================================
 
-The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Lockup latches sit where a chain passes from one clock source to another, and they add no shift cycles. The counts are from R18's chain list.
+The eight chains run from ``scan_in[i]`` to ``scan_out[i]``. Lockup latches sit where a chain passes from one clock source to another, and they add no shift cycles. The counts are from R22's chain list.
 
 ======= ============ ======= ===============
 chain   tree         flops   lockup latches
@@ -176,7 +190,7 @@ A full load takes 1,441 shift cycles, 72.05 us at 20 MHz. Capture with scan_mode
 Supplies
 --------
 
-The supply pins are the met5 straps, which run east to west across the core and alternate VDD and VSS every 13.6 um. They stop 10.12 um inside the west and east die edges. The grid below them was read from R18's final database.
+The supply pins are the met5 straps, which run east to west across the core and alternate VDD and VSS every 13.6 um. They stop 10.12 um inside the west and east die edges. The grid below them was read from R22's final database.
 
 ======= ====== ============ ========== ============== ======= =============================================
 net     layer  direction    width (um) pitch (um)     count   extent
@@ -189,30 +203,30 @@ both    met1   horizontal   0.48       5.44           338     cell rails on the 
 
 Pitch is between straps of one net. Each SRAM's met4 supply ring is joined to the met5 straps by via4.
 
-Sign-off found the block's own static IR drop on R18 at tt, on the sign-off workload with 115.8 mW in all:
+Sign-off found the block's own static IR drop on R22 at tt, on the sign-off workload with 116.1 mW in all:
 
 ====== ============== ============== ================== =============================================
 rail   drop (mV)      of 1.8 V       of the 3% budget   worst at
 ====== ============== ============== ================== =============================================
-VDD    0.776          0.043%         1.4%               ``core_clock_branch_0_0`` (1,606.32, 1,836)
+VDD    0.755          0.042%         1.4%               ``core_clock_branch_0_0`` (1,606.32, 1,836)
 VSS    1.010          0.056%         1.9%               ``u_rotacc/u_bins/u_macro`` (1,223.03, 1,538.23)
 ====== ============== ============== ================== =============================================
 
 This leaves about 53 mV of the 54 mV allowed on each rail for the chip's grid and package. The analysis holds every met5 pin shape at an ideal supply along its whole length. sky130 has no routing layer above met5, so the chip's grid can only meet the straps on met5 itself, for example at their ends. Fed from both ends alone, a strap would add about 6 mV at its middle. This is a hand estimate and was not analysed. With the 0.0285 ohm per square that sign-off uses for met5, a strap of 2,754 / 1.6 squares has 49 ohm, and 64 mA spread over 67 VDD straps loads each with 0.96 mA, so the drop is 0.96 mA x 49 ohm / 8 = 5.9 mV.
 
-Macro power. The SRAM models carry only leakage and their clock pins' internal power. Sign-off adds a fixed 5.0 mW for each 32x256 macro and 7.0 mW for the 32x512 macro from the project's sign-off limits, 37.0 mW for the seven. In R18 the macros take 60.9 mW of the 115.8 mW, of which 23.9 mW comes from the models, and the IR analysis places 8.2 mW at each 32x256 macro and 11.6 mW at the 32x512 macro.
+Macro power. The SRAM models carry only leakage and their clock pins' internal power. Sign-off adds a fixed 5.0 mW for each 32x256 macro and 7.0 mW for the 32x512 macro from the project's sign-off limits, 37.0 mW for the seven. In R22 the macros take 60.9 mW of the 116.1 mW, of which 23.9 mW comes from the models. In R18, with the same macro total, the IR analysis placed 8.2 mW at each 32x256 macro and 11.6 mW at the 32x512 macro; that split was not read again for R22.
 
 Routing layers
 --------------
 
 ======= ============================================= =========================
-layer   use                                           signal wire on R18
+layer   use                                           signal wire on R22
 ======= ============================================= =========================
 li1     inside the cells only                         0
-met1    signals and cell rails                        1,490,643 um (36.6%)
-met2    signals, north and south pins                 1,231,583 um (30.3%)
-met3    signals, east and west pins                   1,035,289 um (25.5%)
-met4    signals and vertical straps                   310,287 um (7.6%)
+met1    signals and cell rails                        1,481,399 um (36.4%)
+met2    signals, north and south pins                 1,233,344 um (30.3%)
+met3    signals, east and west pins                   1,045,230 um (25.7%)
+met4    signals and vertical straps                   307,808 um (7.6%)
 met5    supply straps and supply pins only            0
 ======= ============================================= =========================
 
@@ -223,9 +237,9 @@ Estimates on the typical SRAM view
 
 The SRAMs have only a typical (TT, 1.8 V, 25 C) view. The following figures rest on it and are estimates:
 
-* SRAM timing at ss and ff. The constraints derate the typical delays 25% slower and 10% faster at ss, and 20% faster and 10% slower at ff. The hand-off SDCs carry the ss derates (0.90 early, 1.25 late), so a chip session at tt must set 0.90 and 1.10 and one at ff 0.80 and 1.10 on the SRAM cells. R18's worst hold at ss (+0.340 ns) and at tt (+0.128 ns) ends at ``u_window/u_table/u_macro/din0[10]``, so both rest on the view. The worst setup at ss (+0.448 ns) and the worst hold at ff (+0.074 ns) do not end at a macro.
-* Macro clock pin arrivals at ss and ff, since the pins' load is the typical one. The offsets of -0.217 to +0.119 ns at ss are estimates.
-* Power and IR drop. The macro share (60.9 of 115.8 mW) is the typical model's clock pin energy and the assumed 37.0 mW, so both IR drop figures are estimates.
+* SRAM timing at ss and ff. The constraints derate the typical delays 25% slower and 10% faster at ss, and 20% faster and 10% slower at ff. The hand-off SDCs carry the ss derates (0.90 early, 1.25 late), so a chip session at tt must set 0.90 and 1.10 and one at ff 0.80 and 1.10 on the SRAM cells. In R22 the worst setup at ss (+0.475 ns, a divider in the fit unit) and the worst hold at ss, tt and ff in func mode (+0.481, +0.187 and +0.086 ns, a flop-to-flop delay of FFT stage 4) do not end at a macro. In R18, without the skew schedule, the worst hold at ss and tt ended at ``u_window/u_table/u_macro/din0[10]``.
+* Macro clock pin arrivals at ss and ff, since the pins' load is the typical one. The offsets of -0.567 to -0.344 ns at ss are estimates.
+* Power and IR drop. The macro share (60.9 of 116.1 mW) is the typical model's clock pin energy and the assumed 37.0 mW, so both IR drop figures are estimates.
 * SRAM input slew, which is held to the typical view's default of 0.5 ns.
 
 The ports are registered at the edges, so the port arcs of the three Liberty models start or end at flops and do not pass through a macro.
@@ -235,6 +249,6 @@ Measuring the figures
 
 ``make integration-figures`` measures the figures above from a results folder and the sign-off folder that judged it. It runs ``scripts/integration_figures.tcl`` in OpenROAD once for each mode and corner on ``ECO_RESULTS/6_final.odb`` with the sign-off parasitics of that corner, and ``scripts/integration_figures.py`` on the sign-off report, the sign-off limits, the chain list and the abstract. The report must list the same database by checksum. Either script stops with a non-zero exit when an input is missing or a figure can't be computed. The output is in ``build/integration``.
 
-``ECO_RESULTS``, ``INTEGRATION_SIGNOFF``, ``INTEGRATION_CHAINS`` and ``INTEGRATION_LEF`` name the final results, the sign-off folder, the chain list and the hand-off abstract, and they default to the ECO stage's results and the matching folders of the build. In R18 ``make signoff`` ran the target last, on these defaults. The Liberty arcs, the hand-off SDC reference pins, the worst paths and the macro power of the IR analysis were read from the hand-off views and the sign-off folder, since the target does not report them.
+``ECO_RESULTS``, ``INTEGRATION_SIGNOFF``, ``INTEGRATION_CHAINS`` and ``INTEGRATION_LEF`` name the final results, the sign-off folder, the chain list and the hand-off abstract, and they default to the ECO stage's results and the matching folders of the build. In R22 ``make signoff`` ran the target last, on these defaults. The Liberty arcs, the hand-off SDC reference pins, the worst paths and the macro power of the IR analysis were read from the hand-off views and the sign-off folder, since the target does not report them.
 
 Not measured: scan capture timing, the chip grid's own drop up to the met5 straps, and the clock tree path arcs of the Liberty models against the figures here.

@@ -242,14 +242,14 @@ Size derivation. The first estimate is about 0.55 mm2 of standard cells and 1.43
 Clocking
 --------
 
-Each tree is rooted at its ``clock_mux`` below the clock pins. Every clock gate moves to the middle of its flops, and its own tree of ``sky130_fd_sc_hd__clkbuf`` cells is built below it. Ungated flops and macro clock pins are gathered by 100 um tiles into groups of at most 16, each driven by one clock buffer (``clkbuf_8`` under 28 fF, else ``clkbuf_16``). Gates are clustered by at most eight within 350 um, and each cluster gets a branch buffer. A group joins the branch of the nearest gate cluster within 300 um, since it arrives about a nanosecond ahead of the gates' flops anyway, and the remaining groups form branches of their own. Branch buffers stand in stacks on the line from the mux to their region, fed by region, relay and trunk buffers beside the mux. After the tree, each gate or group whose flops arrive early is padded to the 97th percentile of all sinks: behind the gate for a gate, so that the pads stop with it, and ahead of the group with ``clkdlybuf4s50``, ``clkdlybuf4s25`` and ``clkbuf_2`` cells for a group. Insertion delay is at most 3.5 ns at ss on every sink, and skew among ordinary flops is at most 0.6 ns. Offsets at macro clock pins and their port registers are scheduled up to 1.5 ns, each listed with the path it serves in ``constraints/skew_schedule.tcl``. The schedule lists no offset at present, so every macro clock pin hangs on an ordinary group (see `Skew schedule`_). The two trees are balanced to each other within the ordinary skew limit.
+Each tree is rooted at its ``clock_mux`` below the clock pins. Every clock gate moves to the middle of its flops, and its own tree of ``sky130_fd_sc_hd__clkbuf`` cells is built below it. Ungated flops and macro clock pins are gathered by 100 um tiles into groups of at most 16, each driven by one clock buffer (``clkbuf_8`` under 28 fF, else ``clkbuf_16``). Gates are clustered by at most eight within 350 um, and each cluster gets a branch buffer. A group joins the branch of the nearest gate cluster within 300 um, since it arrives about a nanosecond ahead of the gates' flops anyway, and the remaining groups form branches of their own. Branch buffers stand in stacks on the line from the mux to their region, fed by region, relay and trunk buffers beside the mux. After the tree, each gate or group whose flops arrive early is padded to the 97th percentile of all sinks: behind the gate for a gate, so that the pads stop with it, and ahead of the group with ``clkdlybuf4s50``, ``clkdlybuf4s25`` and ``clkbuf_2`` cells for a group. Insertion delay is at most 3.5 ns at ss on every sink, and skew among ordinary flops is at most 0.6 ns. Offsets at macro clock pins and their port registers are scheduled up to 1.5 ns, each listed with the path it serves in ``constraints/skew_schedule.tcl``. The schedule places both clock pins of every SRAM 0.40 ns ahead of the ordinary flops, each on a group of its own (see `Skew schedule`_). The two trees are balanced to each other within the ordinary skew limit.
 
 Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They sit at the leaves, one for each bank of at most 64 flops, enabled by the bank's valid. A bank with a synchronous reset includes the reset in its enable. No gate sits at a tree root. Macro clock pins and their port registers stay ungated, and an idle macro is deselected by its chip select. With acquisition stopped and core_clk running, every datapath bank is gated, and standard-cell power must stay at most 15% of full load. Idle is measured over 2,048 core_clk cycles from 400 cycles after both resets are released, with the block configured and stopped and the host reading configuration registers every 60 cycles, and full load over 2,048 cycles of the sustained workload from its second fit, each at tt with the parasitics of the layout.
 
 Skew schedule
 -------------
 
-The tables below show where an offset moves margin, and the schedule drawn from them: both clock pins of each of the seven SRAM macros 0.40 ns ahead of the mean of the ordinary flops at ss, and the port registers with the ordinary flops. That schedule was built and routed in run R21, where sign-off passed, but it raised idle power over its target and two of its pins routed too far from their offset. ``constraints/skew_schedule.tcl`` therefore lists no offset, and every macro clock pin and port register is clocked with the ordinary flops. Every write path meets hold at ff through the hold repair.
+The tables below show where an offset moves margin, and the schedule drawn from them: both clock pins of each of the seven SRAM macros 0.40 ns ahead of the mean of the ordinary flops at ss, and the port registers with the ordinary flops. ``constraints/skew_schedule.tcl`` lists it, and run R22, the clean-checkout build of commit 9425343, built and signed it off: its fourteen macro clock pins routed at -0.346 to -0.568 ns from the ordinary flops' mean at ss, within 0.25 ns of -0.40 ns, with idle power at 14.7% of full load.
 
 A macro launches its read data on the falling edge of its clock, half a cycle before the read register captures it, so a read path has more than 3 ns of setup slack and 6 ns of hold slack. Its inputs are captured on the rising edge. The addresses and selects (addr0, csb0, web0, addr1, csb1), and the write data of the tables, come straight from port registers, so such a write path has about 9 ns of setup slack and only the hold margin that the tree and the hold repair leave it. The delay macros take their write data from the butterfly. The loop of each delay macro runs from the read register through the subtract to din0 in one cycle, and keeps more than 2 ns of setup slack without an offset. Wmask0 is tied high, so it has no path.
 
@@ -364,7 +364,7 @@ In that schedule each macro's entry (commit fe4ea56, ``constraints/skew_schedule
 How the schedule is built
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock hook (``flow/cts_repair.tcl``) applies a schedule after the tree and the leaf splits, ahead of the sink balance. Each scheduled pin gets a group of its own, a ``clkbuf_16`` placed just outside the macro edge nearest to the pin that drives that pin alone. Its input is the input net of whichever ungated group of the same clock within 400 um of the pin arrives earliest, the pin's own group included. That is a branch net that already reaches the pin's neighbourhood, so the new group adds little wire that toggles while acquisition is stopped, and it starts at a branch's arrival, ahead of the groups that the sink balance pads. The sink balance leaves the scheduled groups out. After the tree balance, each is padded, or loses its pad, until it lies within 0.15 ns early and 0.10 ns late of the ordinary mean plus its offset, and the hook stops the flow with FLW-0943 if one does not. ``scripts/clock_report.tcl`` measures every listed pin against its offset on the routed database, and fails an entry more than 0.25 ns from it or beyond 1.5 ns. With the empty schedule the hook builds the same tree as before it could build a schedule (the same database checksum at the tree stage of R20's placement).
+The clock hook (``flow/cts_repair.tcl``) applies a schedule after the tree and the leaf splits, ahead of the sink balance. Each scheduled pin gets a group of its own, a ``clkbuf_16`` placed just outside the macro edge nearest to the pin that drives that pin alone. Its input is the input net of whichever ungated group of the same clock within 400 um of the pin arrives earliest, the pin's own group included. That is a branch net that already reaches the pin's neighbourhood, so the new group adds little wire that toggles while acquisition is stopped, and it starts at a branch's arrival, ahead of the groups that the sink balance pads. The sink balance leaves the scheduled groups out. After the tree balance, each is padded, or loses its pad, until it lies within 0.15 ns early and 0.10 ns late of the ordinary mean plus its offset, and the hook stops the flow with FLW-0943 if one does not. Placement estimates take every clock wire with met3's values, and from them to global routes the scheduled pins moved by -0.11 to +0.10 ns in a tree-stage trial, so the hook then routes the block globally with the routing stage's layer adjustments and clock nets on the default rule, and pads or trims each scheduled group again on global-route parasitics in up to three rounds, rerouting incrementally the nets that each round touches. A group still outside its window there gets a warning (FLW-0960), not a stop, since the routed check below decides. The global routes are then discarded, the clock nets get their rules back, and the stage goes on with placement estimates. ``scripts/clock_report.tcl`` measures every listed pin against its offset on the routed database, and fails an entry more than 0.25 ns from it or beyond 1.5 ns. With the empty schedule the hook builds the same tree as before it could build a schedule (the same database checksum at the tree stage of R20's placement).
 
 Versions tried from R16's placement (R20's is the same):
 
@@ -376,7 +376,7 @@ a group for each pin, on the entry's earliest group's input             tree sta
 a feed beside the earliest group, then a group for each pin             tree stage: window table clk0 at -0.074 ns
 a feed beside the earliest group's branch buffer, with relays           tree stage: window table clk0 at +0.004 ns
 a feed beside the earliest group's branch buffer, without relays        run R21: sign-off passed; idle power 15.1%, window offsets off
-a group for each pin on the earliest branch net within 400 um           tree stage only (the hook at head)
+a group for each pin on the earliest branch net within 400 um           run R22, with the window met again on global routes: every check passes
 ====================================================================== ==============================================================
 
 Run R21 (commit fe4ea56) built the schedule with the fifth version from a clean checkout. At its tree stage the macro clock-pin offsets were -0.387 to -0.501 ns, insertion delay 3.461 ns and skew 0.398 ns, against 3.440 and 0.360 ns without a schedule. Write hold at ff on the macros was +0.313 to +0.382 ns there, against +0.169 to +0.227 ns without a schedule, and the delay loops kept +2.990 and +3.030 ns of setup at ss. Sign-off passed on the routed database, with setup +0.541 ns and hold +0.086 ns, and the macro clock pins saw at most 0.313 ns of slew at ss. Two own checks failed:
@@ -386,7 +386,16 @@ Run R21 (commit fe4ea56) built the schedule with the fifth version from a clean 
 
 The other twelve pins routed at -0.332 to -0.571 ns, and insertion delay and skew were 3.441 and 0.560 ns.
 
-The sixth version, at the tree stage of R20's placement with R21's entries, gave offsets of -0.396 to -0.515 ns, insertion delay 3.440 ns, skew 0.360 ns, at most 0.10 ns of slew on the macro clock pins and 984 hold buffers. Vectorless clock power at tt on placement parasitics rose 0.3 mW over the tree without a schedule, where R21's feeds rose 0.8 mW by the same measure and 0.745 mW of idle power once routed. No full run of it has been made, so the schedule stays empty.
+The sixth version, at the tree stage of R20's placement with R21's entries, gave offsets of -0.396 to -0.515 ns, insertion delay 3.440 ns, skew 0.360 ns, at most 0.10 ns of slew on the macro clock pins and 984 hold buffers. Vectorless clock power at tt on placement parasitics rose 0.3 mW over the tree without a schedule, where R21's feeds rose 0.8 mW by the same measure and 0.745 mW of idle power once routed. Timed on global routes, its pins spread to -0.308 to -0.591 ns, so the hook now meets the window a second time on global routes (commit 9425343), which added three pads and left the pins at -0.310 to -0.528 ns.
+
+Run R22 built that version from a clean checkout. Sign-off passed with setup +0.475 ns at ss and hold +0.078 ns (ff, shift mode). On the final database, at ss with extracted parasitics:
+
+- The macro clock pins arrive -0.346 to -0.568 ns from the ordinary flops' mean (2.914 to 3.454 ns, mean 3.158 ns), each within 0.17 ns of its listed -0.40 ns. From global routes to the extracted layout they moved by -0.18 to +0.18 ns.
+- Insertion delay is 3.454 ns and skew among ordinary flops 0.540 ns.
+- The worst hold in functional mode at ss and tt no longer ends at a macro input, as it did in R18 (``u_window/u_table/u_macro/din0[10]``, +0.340 ns at ss), but at a flop-to-flop delay of FFT stage 4 (+0.481 ns at ss, +0.187 ns at tt, +0.086 ns at ff), so every write path into a macro holds more than that. The write-path hold at ff of each macro with the offset was not tabulated path by path.
+- Idle power is 14.7% of full load (14.888 of 101.393 mW), 0.30 mW over R20, and 984 hold buffers take 1.14% of the standard-cell area.
+
+The pins' offsets at tt and ff are -0.181 to -0.306 ns and -0.123 to -0.197 ns, near the 0.37 ratio assumed above.
 
 Timing budgets
 --------------
