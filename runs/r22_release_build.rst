@@ -60,7 +60,11 @@ The worst hold in functional mode at ss and tt no longer ends at a macro input: 
 Release check
 -------------
 
-``signoff run signoff/chitina_dcs.toml --release -D flow=<R22's flow folder> -j 4`` from the checkout at commit 42c1758, with the locked limits and R22's record compared: see the README for its verdict line.
+``signoff run signoff/chitina_dcs.toml --release -D flow=<R22's flow folder> -j 4`` from the checkout at commit 42c1758, with the locked limits and R22's record compared, started at 14:36 and finished at 15:23::
+
+    PASS  lock         2 of 2 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS chitina_dcs: 31 passed; not applicable: rebuilt, levels, faults
 
 Not measured
 ------------
