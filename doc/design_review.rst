@@ -55,3 +55,18 @@ S6   Bin 0 of a real signal has a phase of 0 or half a turn whatever the comb of
      With a converter offset of 82 codes it weighs as much as five lines and pulls
      the fit by about 6 degrees.
 ==== ================================================================================== ======== ================================================================================== ==========================================
+
+Third review
+------------
+
+Release 1.1 gates the read registers behind each macro output (see the specification's clocking section). The change was reviewed against the requirements and the specification alone, by working reads on consecutive cycles, a read in the first cycle after reset, core_rst_n in mid-read, scan shift and capture, host reads of each table and spectrum while stopped, the FFT delay loops, the gate enable's setup at ss and hold at ff, four-state simulation after reset and the skew schedule. It found no failing case. Two notes came with it.
+
+==== ================================================================================== ======== ================================================================================== ==========================================
+id   case                                                                               severity outcome                                                                            covered by
+==== ================================================================================== ======== ================================================================================== ==========================================
+T1   core_rst_n sampled at the edge where a read's select is low: the macro still reads note     No consumer sees it, since every acknowledge and valid that would carry the word   resets
+     but read1_q is cleared, so the word is not captured, where the ungated register             is cleared at the same edge. Left as it is.
+     took it.
+T2   A mutant that holds read1_q at 1 restores the ungated register, which no bench can note     Listed as a possible survivor. The mutation check draws its own mutants, and a     mutation check
+     tell apart.                                                                                 survivor among them is listed in the README.
+==== ================================================================================== ======== ================================================================================== ==========================================

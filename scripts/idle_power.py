@@ -13,7 +13,10 @@ VIEWS = PROJECT / "build" / "flow" / "views"
 BENCH_FILES = ["tb/axi_lite_master.sv", "tb/chitina_dcs_tb.sv", "tb/power/power_window.sv"]
 SRAM_MACROS = ["sky130_sram_1kbyte_1rw1r_32x256_8", "sky130_sram_2kbyte_1rw1r_32x512_8"]
 SCOPE = "power_window/bench/dut"
-RATIO_LIMIT = 0.15
+# The requirement is 15% of full load. Release 1.1 holds idle to 13%, about three times the 0.7 points that
+# one change of clock wiring moved it (run R21), below the standby budget.
+RATIO_REQUIREMENT = 0.15
+RATIO_LIMIT = 0.13
 CORE_PERIOD_NS = 12.0
 MIN_WINDOW_FITS = 3
 
@@ -392,7 +395,8 @@ def main():
     verdict = "PASS" if ratio <= RATIO_LIMIT else "FAIL"
     parasitics = f"SPEF {spef.name}" if spef else "no SPEF, so wires carry no load (development only)"
     print(f"idle-power: {verdict}: idle {results['idle'] * 1e3:.3f} mW, workload {results['workload'] * 1e3:.3f} mW, "
-          f"ratio {100 * ratio:.1f}% (limit {100 * RATIO_LIMIT:.0f}%), standard cells at tt_025C_1v80, "
+          f"ratio {100 * ratio:.1f}% (release target {100 * RATIO_LIMIT:.0f}%, requirement {100 * RATIO_REQUIREMENT:.0f}%), "
+          f"standard cells at tt_025C_1v80, "
           f"{parasitics}, {minutes:.1f} min")
     if verdict != "PASS":
         sys.exit(1)

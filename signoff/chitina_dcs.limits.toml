@@ -75,3 +75,8 @@ max = 700
 [[goal]]
 figure = "die_area_um2"                # 1.5:1 at 46% utilization, set at RTL freeze
 max = 5154000
+
+# CLOCK POWER (release 1.1)
+[[goal]]
+figure = "clock_power_mw"              # clock network on the sign-off workload; 24.10 mW at release 1.0
+max = 21.0
