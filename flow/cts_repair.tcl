@@ -157,9 +157,9 @@ proc net_load {net} {
 
 # SCHEDULED GROUPS
 # Each scheduled sink gets a group of its own: a clkbuf_4 that drives that sink alone, placed just outside the
-# macro edge nearest to the pin. Its input is the input net of whichever ungated group, within 400 um of the pin
-# and on the same clock, arrives earliest, the pin's own group included. Those are branch nets that already reach
-# the pin's neighbourhood, so the group adds little wire that toggles while acquisition is stopped, and it starts
+# macro edge nearest to the pin. Its input is the input net of whichever ungated group or clock gate, within 400 um
+# of the pin and on the same clock, arrives earliest, the pin's own group included. Those are branch nets that
+# already reach the pin's neighbourhood, so the group adds little wire that toggles while acquisition is stopped, and it starts
 # at a branch's arrival, ahead of the groups that the sink balance pads. A negative offset needs that early side,
 # since a macro clock pin can hang on a heavy branch that no pad delays (the window table's clk0 in run R16).
 #
@@ -195,10 +195,20 @@ proc beside_pin {iterm master gap} {
     return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
 }
 
-# Ungated groups as the tree builder left them, the candidate feeds of the scheduled pins.
+# Clock inputs of the ungated groups and the clock gates as the tree builder left them, the candidate feeds of the
+# scheduled pins. Both hang from branch nets. Gates count since release 1.1 gates the read registers, which took
+# the ungated groups beside the window table that its clk0 had fed from (-0.074 ns against -0.40 at the tree stage
+# of a build without gate candidates).
 set ::emptied {}
 set ::feed_radius [expr {400 * [$block getDbUnitsPerMicron]}]
-set ::group_insts [lmap inst [$block getInsts] {expr {[regexp {^(core|axi)_group_} [$inst getName]] ? $inst : [continue]}}]
+set ::feed_inputs {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(core|axi)_group_} [$inst getName]]} {
+        lappend ::feed_inputs [$inst findITerm A]
+    } elseif {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+        lappend ::feed_inputs [$inst findITerm CLK]
+    }
+}
 foreach entry $skew_schedule {
     set entry_name [dict get $entry name]
     set sinks {}
@@ -223,24 +233,29 @@ foreach entry $skew_schedule {
         }
     }
     foreach iterm $sinks {
-        # Candidate feeds: the input net of the pin's own group and of every ungated group of the same clock
-        # within 400 um of the pin; the earliest arrival wins.
+        # Candidate feeds: the input net of the pin's own group and of every ungated group or clock gate of the
+        # same clock within 400 um of the pin; the earliest arrival wins.
         set own [[[$iterm getNet] getFirstOutput] getInst]
-        set prefix [lindex [split [$own getName] _] 0]
+        set clock [get_full_name [lindex [get_property [get_pins [[$own findITerm A] getName]] clocks] 0]]
         lassign [beside_pin $iterm $group_master $pin_gap] px py
         set best [$own findITerm A]
         set best_arrival [get_property [get_pins [$best getName]] arrival_max_rise]
-        foreach cand $::group_insts {
-            if {![string match ${prefix}_group_* [$cand getName]] || [dict exists $::scheduled_groups [$cand getName]]} {
+        foreach input $::feed_inputs {
+            set cand [$input getInst]
+            if {[dict exists $::scheduled_groups [$cand getName]]} {
                 continue
             }
             lassign [$cand getLocation] cx cy
             if {abs($cx - $px) + abs($cy - $py) > $::feed_radius} {
                 continue
             }
-            set a [get_property [get_pins [[$cand findITerm A] getName]] arrival_max_rise]
+            set pin [get_pins [$input getName]]
+            if {[get_full_name [lindex [get_property $pin clocks] 0]] ne $clock} {
+                continue
+            }
+            set a [get_property $pin arrival_max_rise]
             if {$a < $best_arrival} {
-                set best [$cand findITerm A]
+                set best $input
                 set best_arrival $a
             }
         }
