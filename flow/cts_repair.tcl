@@ -240,13 +240,16 @@ foreach entry $skew_schedule {
         lassign [beside_pin $iterm $group_master $pin_gap] px py
         set best [$own findITerm A]
         set best_arrival [get_property [get_pins [$best getName]] arrival_max_rise]
+        set far $best
+        set far_arrival $best_arrival
         foreach input $::feed_inputs {
             set cand [$input getInst]
             if {[dict exists $::scheduled_groups [$cand getName]]} {
                 continue
             }
             lassign [$cand getLocation] cx cy
-            if {abs($cx - $px) + abs($cy - $py) > $::feed_radius} {
+            set distance [expr {abs($cx - $px) + abs($cy - $py)}]
+            if {$distance > 2 * $::feed_radius} {
                 continue
             }
             set pin [get_pins [$input getName]]
@@ -254,10 +257,21 @@ foreach entry $skew_schedule {
                 continue
             }
             set a [get_property $pin arrival_max_rise]
-            if {$a < $best_arrival} {
+            if {$distance <= $::feed_radius && $a < $best_arrival} {
                 set best $input
                 set best_arrival $a
             }
+            if {$a < $far_arrival} {
+                set far $input
+                set far_arrival $a
+            }
+        }
+        # Within 400 um the window table's clk0 found only a net 0.8 ns later than the other feeds' once its read
+        # registers were gated (-0.062 ns against -0.40 after balance). A net up to 800 um away is taken where it
+        # arrives more than 0.3 ns earlier.
+        if {$far_arrival < $best_arrival - 0.3} {
+            set best $far
+            set best_arrival $far_arrival
         }
         set name [$own getName]_${entry_name}_[[$iterm getMTerm] getName]
         set group [odb::dbInst_create $block $group_master $name]
