@@ -2,7 +2,9 @@
 
 Chitina-DCS is the dual-comb spectral-line tracking engine of a gas-analyzer SoC. It windows each 512-sample interferogram frame, transforms it with a 512-point radix-2^3 delay-feedback FFT, measures the magnitude and phase of 256 lines with a pipelined CORDIC, fits a magnitude-weighted phase ramp with forgetting, sends offset and spacing to the comb servo every frame, and accumulates the counter-rotated lines into 32-bit I/Q spectra that software reads over AXI4-Lite. It is one flat sky130hd block, `chitina_dcs`, with seven SRAM macros, three clocks (core_clk 83.33 MHz, axi_clk, scan_clk) and two modes (func, shift).
 
-**Release 1.0** is commit 9425343, built by run R22 (below); later commits change only records and documents. It is signed off: SIGNOFF PASS from `make signoff` of a clean checkout, SIGNOFF PASS from `signoff run --release` on that run's results with the locked limits and the record compared, and every own check within its target on the same database, the skew schedule included.
+**Release 1.0** is commit 9425343, built by run R22 (below), and it remains the released design. It is signed off: SIGNOFF PASS from `make signoff` of a clean checkout, SIGNOFF PASS from `signoff run --release` on that run's results with the locked limits and the record compared, and every own check within its target on the same database, the skew schedule included. Head builds the same RTL and clock hooks.
+
+**Release 1.1 is not declared.** Its build, run R24 of commit b078f56, met both of its targets (clock network 20.61 mW on the sign-off workload against 21.0 mW, idle 12.7% of full load against 13%) with SIGNOFF PASS, but skew among ordinary flops came to 0.606 ns against the specification's 0.6 ns (`runs/r24_clock_power.rst`). Head therefore went back to release 1.0's RTL and clock hooks, and the two 1.1 targets stand open in `signoff/pending`.
 
 ![Routed layout, cells coloured by unit: window orange-yellow, FFT light blue, line phase green, fit orange, rotate-accumulate pink, host yellow, macros dark grey](doc/layout_routed.png)
 
@@ -43,15 +45,37 @@ Every figure below is from R22, a single `make signoff FLOW_THREADS=8 SIGNOFF_TH
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS chitina_dcs, 29 checks passed | signoff |
 | release verdict | SIGNOFF PASS | SIGNOFF PASS chitina_dcs, 31 checks passed (lock and record compared) | signoff --release |
 
+## Release 1.1 (not declared)
+
+Release 1.1 asks for at most 21.0 mW of clock network power on the sign-off workload (a goal in the locked limits) and idle standard-cell power at most 13% of full load, with every 1.0 target held. `runs/r24_clock_power.rst` has the split of R22's power by clock cell class, the resizing and tree-stage trials, and the build. Commits 93ef757, a432ce1 and b078f56 gate the read registers behind each SRAM with a registered copy of the port's select, size the ungated groups and the schedule feeds to their loads, give clkbuf_8 to the tree buffers below gates that arrive 0.2 ns early and to branches 0.25 ns early, pad with clkbuf_1, and let a schedule feed start from a gate's net or from up to 800 um away. R23 (commit 93ef757) stopped in the tree stage on the window table's clk0 (FLW-0943).
+
+| target | limit | R22 (release 1.0) | R24 (commit b078f56) | measured by |
+|---|---|---|---|---|
+| clock network power, sign-off workload | 21.0 mW (goal) | 24.097 mW | 20.611 mW | signoff goals |
+| idle standard-cell power | 13% of full load (15% required) | 14.7% (14.888 of 101.393 mW) | 12.7% (12.125 of 95.762 mW) | idle_power.py |
+| skew among ordinary flops at ss, extracted | 0.6 ns | 0.540 ns | **0.606 ns** (2.814 to 3.420 ns) | clock_report.tcl |
+| insertion delay at ss, extracted | 3.5 ns | 3.454 ns | 3.420 ns | clock_report.tcl |
+| scheduled offsets | within 0.25 ns of -0.40 ns | 14 of 14 | 14 of 14 (-0.346 to -0.599 ns) | clock_report.tcl |
+| hold buffers | 8% | 1.14% | 1.03% (882) | hold_share.tcl |
+| setup at ss, hold (worst corner), extracted | 0 | +0.475 ns, +0.078 ns | +0.480 ns, +0.050 ns | signoff slack |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | signoff |
+
+R24's floorplan and chain checks passed as well. Its idle figure is `scripts/idle_power.py` started by hand on R24's final netlist and SPEF while the run's own copy of that check was still running. Not run on R24: the release check, the layout picture, the integration figures and the worst-path excerpts.
+
 ## State
 
-Release 1.0 is declared on R22 (commit 9425343). `make signoff` of a clean checkout gave SIGNOFF PASS at chitina_dcs, and every own check passed on the same database (clock report with the skew schedule, hold buffers, idle power, four-state, scan shift, floorplan and chains, SRAM input slew). `runs/signoff.csv` is its record (commit 42c1758), the worst setup and hold paths of each mode and corner are in `runs/r22_worst_paths.rst`, and `signoff/pending` is empty. `signoff run signoff/chitina_dcs.toml --release -D flow=<R22's flow folder> -j 4`, run from this checkout at commit 42c1758 on R22's results, gave `SIGNOFF PASS chitina_dcs: 31 passed; not applicable: rebuilt, levels, faults`, with the locked limits and R22's record compared.
+Release 1.0 is declared on R22 (commit 9425343). `make signoff` of a clean checkout gave SIGNOFF PASS at chitina_dcs, and every own check passed on the same database (clock report with the skew schedule, hold buffers, idle power, four-state, scan shift, floorplan and chains, SRAM input slew). `runs/signoff.csv` is its record (commit 42c1758), the worst setup and hold paths of each mode and corner are in `runs/r22_worst_paths.rst`, and `signoff/pending` was empty then. It now holds release 1.1's two targets, since the locked limits gained the clock power goal. `signoff run signoff/chitina_dcs.toml --release -D flow=<R22's flow folder> -j 4`, run from this checkout at commit 42c1758 on R22's results, gave `SIGNOFF PASS chitina_dcs: 31 passed; not applicable: rebuilt, levels, faults`, with the locked limits and R22's record compared.
 
 Closed: the specification (`doc/spec.rst`), the interface description (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model and its cases, the full-size RTL at FFT_WIDTH 13 (frozen at commit 41c027c), the self-checking testbench with coverage and mutants in CI, scan, the outline (2,754 x 1,836 um core, within the outline goal), the clock structure with idle power, insertion delay and hold buffers within target, the skew schedule, and the ECO stage, which buffers the nets that the routed wires and antenna diodes overload and routes clean (`runs/r18_eco_overloads.rst`). The hand-off views are written from the ECO stage's database and read back, with SDCs that read without the sign-off tool and carry the skew schedule as comments. The integration notes (`doc/integration.rst`) give pins, clocks with insertion delay at each corner, the skew schedule, budgets, resets, scan, supplies and IR drop, all from R22.
 
 The skew schedule (specification, section "Skew schedule") clocks both pins of every SRAM 0.40 ns ahead of the ordinary flops' mean at ss, for write hold at ff on the macro inputs. Each of its seven entries in `constraints/skew_schedule.tcl` names its pins, offset, path and reason. The clock hook gives each scheduled pin a clock buffer of its own fed from the earliest nearby branch, pads it to its offset on placement estimates and then again on global routes, and `scripts/clock_report.tcl` measures each pin on the routed database. With it, the worst functional hold at ss no longer ends at a macro input (+0.481 ns against R20's +0.340 ns at `u_window/u_table/u_macro/din0[10]`). Two earlier builds of it were set aside: R19 (one buffer for both pins of a macro: 0.67 ns of pin slew) and R21 (feeds beside the branch buffers: idle power 15.1% and two pins 0.28 and 0.30 ns off their listing); `runs/r21_skew_schedule.rst` and `runs/r22_release_build.rst` have the figures.
 
-Open (none of these is a target of the specification that R22 misses):
+Open:
+
+- Release 1.1. Its two targets stand in `signoff/pending`: head builds release 1.0's design, whose clock network took 24.097 mW and whose idle share was 14.7% in R22. R24 met both, and missed the 0.6 ns skew by 6 ps. The earliest flop of R24 was not traced, and no fix of the sink balance was tried (`runs/r24_clock_power.rst`).
+- A third control mutant survived in R24's design (`sram_256x32.sv:31`, the chip selects' reset value inverted). It goes with the 1.1 RTL, not with head's.
+
+The rest is open since release 1.0 (none of these is a target of the specification that R22 misses):
 
 - The routed scheduled pins moved by up to 0.18 ns from the hook's global-route figures (accum_q clk1 ended 0.168 ns from its listing, against the 0.25 ns tolerance). The drift was not traced net by net, so a change of placement may move a pin nearer that tolerance.
 - Hold at ff on each macro's write paths with the schedule was not tabulated path by path; sign-off's worst hold (+0.086 ns at ff in func mode, a flop-to-flop FFT delay) bounds them.
