@@ -139,8 +139,8 @@ By class, sign-off's own power table gives (sign-off workload, mW): tree buffers
 The skew miss
 -------------
 
-The latest flop is the insertion sink at 3.420 ns, and the earliest ordinary flop arrives at 2.814 ns, 0.27 ns ahead of the mean. R22 spread 2.914 to 3.454 ns. The earliest flop was not traced to its gate or group before this record was written. The sink balance keeps every gate and group within 0.15 ns early and 0.15 ns late of its target on placement estimates, and from there to extraction the spread grew by 0.3 ns. Smaller buffers below the early gates and on early branches leave those banks more sensitive to the difference between the placement estimate and the routed wire, which is the likely cause. It was not checked.
+The latest flop is the insertion sink at 3.420 ns, and the earliest ordinary flop arrives at 2.814 ns, 0.27 ns ahead of the mean. R22 spread 2.914 to 3.454 ns. A copy of ``scripts/clock_report.tcl`` that also printed the sinks within 0.08 ns of the earliest found them below two gates: ``u_line`` stage 3 (``g_stage[3]``, from 2.814 ns, with the lockup latch ``scan_lockup_0_1414`` that hangs on it) and the bypass bank of ``u_fft/u_rotate8`` (2.820 ns), then parts of ``u_fit/u_stage1`` and of the tables' port registers. How those gates were padded and sized in the tree stage was not read. The sink balance keeps every gate and group within 0.15 ns early and 0.15 ns late of its target on placement estimates, and from there to extraction the spread grew by 0.3 ns. Smaller buffers below the early gates and on early branches leave those banks more sensitive to the difference between the placement estimate and the routed wire, which is the likely cause. It was not checked.
 
-Since a 1.0 target is missed, release 1.1 is not declared on R24. No clean build could be repeated in this session, so the RTL, the clock hooks and the specification's clocking text at head went back to release 1.0's (commit 9425343). The work stays in commits 93ef757, a432ce1 and b078f56, and the next build needs a fix to the skew: for example, a tighter late bound in the sink balance for the banks below early gates, or a second balance on global routes as the skew schedule has. Neither was tried.
+Since a 1.0 target is missed, release 1.1 is not declared on R24. No clean build could be repeated in this session, so the RTL, the clock hooks and the specification's clocking text at head went back to release 1.0's (commit 9425343). The work stays in commits 93ef757, a432ce1 and b078f56, and the next build needs a fix to the skew: for example, a tighter early bound in the sink balance for the gates whose trees were sized, or a second balance of the gates on global routes as the skew schedule has. Neither was tried.
 
 Not run: the release check on R24's results, the layout picture and the integration figures of R24, and the worst-path excerpts.

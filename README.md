@@ -72,7 +72,7 @@ The skew schedule (specification, section "Skew schedule") clocks both pins of e
 
 Open:
 
-- Release 1.1. Its two targets stand in `signoff/pending`: head builds release 1.0's design, whose clock network took 24.097 mW and whose idle share was 14.7% in R22. R24 met both, and missed the 0.6 ns skew by 6 ps. The earliest flop of R24 was not traced, and no fix of the sink balance was tried (`runs/r24_clock_power.rst`).
+- Release 1.1. Its two targets stand in `signoff/pending`: head builds release 1.0's design, whose clock network took 24.097 mW and whose idle share was 14.7% in R22. R24 met both, and missed the 0.6 ns skew by 6 ps. The earliest flops of R24 sit below two gates (u_line stage 3, the bypass bank of u_fft/u_rotate8), whose padding was not read, and no fix of the sink balance was tried (`runs/r24_clock_power.rst`).
 - A third control mutant survived in R24's design (`sram_256x32.sv:31`, the chip selects' reset value inverted). It goes with the 1.1 RTL, not with head's.
 
 The rest is open since release 1.0 (none of these is a target of the specification that R22 misses):
