@@ -90,7 +90,7 @@ The rest is open since release 1.0 (none of these is a target of the specificati
 
 Tools: the installed `signoff` command (the project's sign-off, required), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with slang, OpenROAD, Verilator and Icarus Verilog, Python 3 with NumPy, and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`.
 
-The test command, which CI runs through `.ci/run` (a rehearsal in a fresh clone of a101403 from a bare environment with an empty HOME passed in 13 minutes; later commits change only the README):
+The test command, which CI runs through `.ci/run` (a rehearsal in a fresh clone of e6b7585 from a bare environment with an empty HOME passed in 16 minutes; later commits change only records and the README):
 
     make ci
 
