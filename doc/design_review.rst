@@ -59,7 +59,7 @@ S6   Bin 0 of a real signal has a phase of 0 or half a turn whatever the comb of
 Third review
 ------------
 
-A build for release 1.1 (commits 93ef757 to b078f56) gated the read registers behind each macro output. Head went back to release 1.0's RTL after that build missed the skew target (run R24), and the review stands for the next attempt. The change was reviewed against the requirements and the specification alone, by working reads on consecutive cycles, a read in the first cycle after reset, core_rst_n in mid-read, scan shift and capture, host reads of each table and spectrum while stopped, the FFT delay loops, the gate enable's setup at ss and hold at ff, four-state simulation after reset and the skew schedule. It found no failing case. Two notes came with it.
+Release 1.1 gates the read registers behind each macro output (see the specification's clocking section). The change was reviewed against the requirements and the specification alone, by working reads on consecutive cycles, a read in the first cycle after reset, core_rst_n in mid-read, scan shift and capture, host reads of each table and spectrum while stopped, the FFT delay loops, the gate enable's setup at ss and hold at ff, four-state simulation after reset and the skew schedule. It found no failing case. Two notes came with it.
 
 ==== ================================================================================== ======== ================================================================================== ==========================================
 id   case                                                                               severity outcome                                                                            covered by

@@ -242,9 +242,9 @@ Size derivation. The first estimate is about 0.55 mm2 of standard cells and 1.43
 Clocking
 --------
 
-Each tree is rooted at its ``clock_mux`` below the clock pins. Every clock gate moves to the middle of its flops, and its own tree of ``sky130_fd_sc_hd__clkbuf`` cells is built below it. Ungated flops and macro clock pins are gathered by 100 um tiles into groups of at most 16, each driven by one clock buffer (``clkbuf_8`` under 28 fF, else ``clkbuf_16``). Gates are clustered by at most eight within 350 um, and each cluster gets a branch buffer. A group joins the branch of the nearest gate cluster within 300 um, since it arrives about a nanosecond ahead of the gates' flops anyway, and the remaining groups form branches of their own. Branch buffers stand in stacks on the line from the mux to their region, fed by region, relay and trunk buffers beside the mux. After the tree, each gate or group whose flops arrive early is padded to the 97th percentile of all sinks: behind the gate for a gate, so that the pads stop with it, and ahead of the group with ``clkdlybuf4s50``, ``clkdlybuf4s25`` and ``clkbuf_2`` cells for a group. Insertion delay is at most 3.5 ns at ss on every sink, and skew among ordinary flops is at most 0.6 ns. Offsets at macro clock pins and their port registers are scheduled up to 1.5 ns, each listed with the path it serves in ``constraints/skew_schedule.tcl``. The schedule places both clock pins of every SRAM 0.40 ns ahead of the ordinary flops, each on a group of its own (see `Skew schedule`_). The two trees are balanced to each other within the ordinary skew limit.
+Each tree is rooted at its ``clock_mux`` below the clock pins. Every clock gate moves to the middle of its flops, and its own tree of ``sky130_fd_sc_hd__clkbuf`` cells is built below it. Ungated flops and macro clock pins are gathered by 100 um tiles into groups of at most 16, each driven by the smallest clock buffer that holds its estimated load (``clkbuf_4`` up to 30 fF, ``clkbuf_8`` up to 70 fF, else ``clkbuf_16``), because these buffers never stop. Gates are clustered by at most eight within 350 um, and each cluster gets a branch buffer. A group joins the branch of the nearest gate cluster within 300 um, since it arrives about a nanosecond ahead of the gates' flops anyway, and the remaining groups form branches of their own. Branch buffers stand in stacks on the line from the mux to their region, fed by region, relay and trunk buffers beside the mux. After the tree, the 97th percentile of all sinks is the target. Below each gate whose flops arrive at least 0.2 ns ahead of it, every tree buffer with an estimated load of at most 35 fF becomes a ``clkbuf_8``, and a branch whose every gate and group is at least 0.25 ns early takes a ``clkbuf_8`` if its load is at most 250 fF. The late banks that set the target keep their ``clkbuf_16``. Each gate or group that is still early is then padded to the target: behind the gate for a gate, so that the pads stop with it, and ahead of the group with ``clkdlybuf4s50``, ``clkdlybuf4s25`` and ``clkbuf_1`` cells for a group. The balance reads placement estimates, and routed branch wires can land up to 0.2 ns from them, so the ECO stage on the routed database reads the extracted arrivals at ss, and each gate or group whose earliest ordinary flop is more than 0.55 ns ahead of the latest gets a ``clkbuf_1`` ahead of its clock input. Insertion delay is at most 3.5 ns at ss on every sink, and skew among ordinary flops is at most 0.6 ns. Offsets at macro clock pins and their port registers are scheduled up to 1.5 ns, each listed with the path it serves in ``constraints/skew_schedule.tcl``. The schedule places both clock pins of every SRAM 0.40 ns ahead of the ordinary flops, each on a group of its own (see `Skew schedule`_). The two trees are balanced to each other within the ordinary skew limit.
 
-Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They sit at the leaves, one for each bank of at most 64 flops, enabled by the bank's valid. A bank with a synchronous reset includes the reset in its enable. No gate sits at a tree root. Macro clock pins and their port registers stay ungated, and an idle macro is deselected by its chip select. With acquisition stopped and core_clk running, every datapath bank is gated, and standard-cell power must stay at most 15% of full load. Release 1.1 holds it to 13%, about three times the 0.7 points that one change of clock wiring moved it in run R21, below the standby budget. Its clock network must also stay at most 21.0 mW on the sign-off workload. Idle is measured over 2,048 core_clk cycles from 400 cycles after both resets are released, with the block configured and stopped and the host reading configuration registers every 60 cycles, and full load over 2,048 cycles of the sustained workload from its second fit, each at tt with the parasitics of the layout.
+Clock gates are ``sky130_fd_sc_hd__sdlclkp`` cells behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. They sit at the leaves, one for each bank of at most 64 flops, enabled by the bank's valid. A bank with a synchronous reset includes the reset in its enable. No gate sits at a tree root. Macro clock pins, and the port registers that drive the macro's inputs, stay ungated, and an idle macro is deselected by its chip select. The read registers behind each macro output are gated, one gate for each port that is read. The macro registers its select once more, so a read runs in the cycle after the select register's, and the gate's enable is a registered copy of that select (``read0_q``, ``read1_q``, reset to 0). A read register is therefore clocked only at the edge that ends a read of its port, still with no logic in front of it, and holds the last word read while the macro is idle. The kit's macro model leaves its output undefined from 1 ns after every rising edge, so an ungated read register also held a valid word only in the cycle after a read, and no consumer depends on more. With acquisition stopped and core_clk running, every datapath bank and every read register is gated, and standard-cell power must stay at most 15% of full load. Release 1.1 holds it to 13%, about three times the 0.7 points that one change of clock wiring moved it in run R21, below the standby budget. Its clock network must also stay at most 21.0 mW on the sign-off workload. Idle is measured over 2,048 core_clk cycles from 400 cycles after both resets are released, with the block configured and stopped and the host reading configuration registers every 60 cycles, and full load over 2,048 cycles of the sustained workload from its second fit, each at tt with the parasitics of the layout.
 
 Skew schedule
 -------------

@@ -5,14 +5,15 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tree_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set group_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set gate_nets {}
 
-# Estimated clock wire (met3) in fF per dbu, a clkbuf_16 input, an average gate or group on a branch and a flop clock pin, in fF.
+# Estimated clock wire (met3) in fF per dbu, a clkbuf_16 input, an average gate or group on a branch, a flop and an
+# SRAM clock pin, in fF.
 set ::wire_cap [expr {0.215 / $dbu}]
 set ::buffer_cap 7.5
 set ::gate_cap 3.5
 set ::flop_cap 1.9
+set ::sram_cap 6.9
 set ::load_limit 280.0
 
 proc centroid {iterms} {
@@ -168,25 +169,29 @@ foreach {mux clock} {u_core_clock_mux/u_cell core u_axi_clock_mux/u_cell axi} {
     # UNGATED GROUPS
     # Ungated registers and macro clock pins are gathered by 100 um tiles into groups of at most 16, each
     # driven by one clock buffer. The group is a single level, so it stands about a nanosecond ahead of a
-    # gate's sinks and is brought level by the sink balance after the tree. A group of flops under 28 fF
-    # takes a clkbuf_8, which passes 0.11 ns of slew at ss there and takes less power in idle, and the
-    # others a clkbuf_16.
+    # gate's sinks and is brought level by the sink balance after the tree. Each group takes the smallest
+    # buffer that holds its estimated load: clkbuf_4 up to 30 fF and clkbuf_8 up to 70 fF, which pass
+    # about 0.10 and 0.14 ns of slew at typical there, else clkbuf_16. These buffers never stop, and on
+    # the routed layout of run R22 its 134 groups (69 clkbuf_16, 65 clkbuf_8) drew 2.2 mW in idle.
+    # A slower group also needs less padding.
     dict for {key members} $tiles {
         set part 0
         foreach group [clusters $members 16] {
             set name ${clock}_group_${key}_$part
             set sinks [lmap member $group {lindex $member 2}]
             lassign [centroid $sinks] x y
-            set load [expr {[spanning_length [list [list $x $y] {*}[lmap member $group {lrange $member 0 1}]]] * $::wire_cap + [llength $sinks] * $::flop_cap}]
-            set master $group_master
+            set load [expr {[spanning_length [list [list $x $y] {*}[lmap member $group {lrange $member 0 1}]]] * $::wire_cap}]
             foreach sink $sinks {
-                if {[string match sky130_sram_* [[[$sink getInst] getMaster] getName]]} {
-                    set load inf
-                }
+                set pin_cap [expr {[string match sky130_sram_* [[[$sink getInst] getMaster] getName]] ? $::sram_cap : $::flop_cap}]
+                set load [expr {$load + $pin_cap}]
             }
-            if {$load > 28.0} {
-                set master $tree_master
+            set size 16
+            if {$load <= 30.0} {
+                set size 4
+            } elseif {$load <= 70.0} {
+                set size 8
             }
+            set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_$size]
             lappend group_loads [list $x $y [tree_buffer $master $name $x $y $sinks]]
             incr part
         }

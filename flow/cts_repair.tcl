@@ -145,11 +145,21 @@ global_connect
 estimate_parasitics -placement
 utl::info FLW 945 "Leaf split: $splits clock buffers added, $root_splits root buffers split."
 
+# Estimated load of a clock net, in fF.
+proc net_load {net} {
+    set ::sized_net [$net getName]
+    with_output_to_variable ::sized_report { report_net -digits 5 $::sized_net }
+    if {![regexp {Total capacitance:\s+([\d.]+)} $::sized_report -> load]} {
+        utl::error FLW 962 "No load reported for clock net $::sized_net."
+    }
+    return [expr {$load * 1000.0}]
+}
+
 # SCHEDULED GROUPS
-# Each scheduled sink gets a group of its own: a clkbuf_16 that drives that sink alone, placed just outside the
-# macro edge nearest to the pin. Its input is the input net of whichever ungated group, within 400 um of the pin
-# and on the same clock, arrives earliest, the pin's own group included. Those are branch nets that already reach
-# the pin's neighbourhood, so the group adds little wire that toggles while acquisition is stopped, and it starts
+# Each scheduled sink gets a group of its own: a clkbuf_4 that drives that sink alone, placed just outside the
+# macro edge nearest to the pin. Its input is the input net of whichever ungated group or clock gate, within 400 um
+# of the pin and on the same clock, arrives earliest, the pin's own group included. Those are branch nets that
+# already reach the pin's neighbourhood, so the group adds little wire that toggles while acquisition is stopped, and it starts
 # at a branch's arrival, ahead of the groups that the sink balance pads. A negative offset needs that early side,
 # since a macro clock pin can hang on a heavy branch that no pad delays (the window table's clk0 in run R16).
 #
@@ -164,7 +174,9 @@ utl::info FLW 945 "Leaf split: $splits clock buffers added, $root_splits root bu
 #   the tree stage, but its seven feed wires ran beside the branches, idle power rose to 15.1% of full load, and
 #   the window table's 3,000 um feed routed 0.3 ns faster than its estimate.
 # A scheduled sink behind a clock gate has no group to leave, so it stops the flow.
-set group_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+# A macro clock pin and the few microns to it load the group with about 10 fF, where a clkbuf_16 (run R22) drew
+# three times a clkbuf_4's power and was no faster.
+set group_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
 set pin_gap [expr {5 * [$block getDbUnitsPerMicron]}]
 
 # A point just outside the edge of the pin's instance that lies nearest to the pin, for a buffer of the given master.
@@ -183,10 +195,20 @@ proc beside_pin {iterm master gap} {
     return [lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2]
 }
 
-# Ungated groups as the tree builder left them, the candidate feeds of the scheduled pins.
+# Clock inputs of the ungated groups and the clock gates as the tree builder left them, the candidate feeds of the
+# scheduled pins. Both hang from branch nets. Gates count since release 1.1 gates the read registers, which took
+# the ungated groups beside the window table that its clk0 had fed from (-0.074 ns against -0.40 at the tree stage
+# of a build without gate candidates).
 set ::emptied {}
 set ::feed_radius [expr {400 * [$block getDbUnitsPerMicron]}]
-set ::group_insts [lmap inst [$block getInsts] {expr {[regexp {^(core|axi)_group_} [$inst getName]] ? $inst : [continue]}}]
+set ::feed_inputs {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(core|axi)_group_} [$inst getName]]} {
+        lappend ::feed_inputs [$inst findITerm A]
+    } elseif {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+        lappend ::feed_inputs [$inst findITerm CLK]
+    }
+}
 foreach entry $skew_schedule {
     set entry_name [dict get $entry name]
     set sinks {}
@@ -211,26 +233,45 @@ foreach entry $skew_schedule {
         }
     }
     foreach iterm $sinks {
-        # Candidate feeds: the input net of the pin's own group and of every ungated group of the same clock
-        # within 400 um of the pin; the earliest arrival wins.
+        # Candidate feeds: the input net of the pin's own group and of every ungated group or clock gate of the
+        # same clock within 400 um of the pin; the earliest arrival wins.
         set own [[[$iterm getNet] getFirstOutput] getInst]
-        set prefix [lindex [split [$own getName] _] 0]
+        set clock [get_full_name [lindex [get_property [get_pins [[$own findITerm A] getName]] clocks] 0]]
         lassign [beside_pin $iterm $group_master $pin_gap] px py
         set best [$own findITerm A]
         set best_arrival [get_property [get_pins [$best getName]] arrival_max_rise]
-        foreach cand $::group_insts {
-            if {![string match ${prefix}_group_* [$cand getName]] || [dict exists $::scheduled_groups [$cand getName]]} {
+        set far $best
+        set far_arrival $best_arrival
+        foreach input $::feed_inputs {
+            set cand [$input getInst]
+            if {[dict exists $::scheduled_groups [$cand getName]]} {
                 continue
             }
             lassign [$cand getLocation] cx cy
-            if {abs($cx - $px) + abs($cy - $py) > $::feed_radius} {
+            set distance [expr {abs($cx - $px) + abs($cy - $py)}]
+            if {$distance > 2 * $::feed_radius} {
                 continue
             }
-            set a [get_property [get_pins [[$cand findITerm A] getName]] arrival_max_rise]
-            if {$a < $best_arrival} {
-                set best [$cand findITerm A]
+            set pin [get_pins [$input getName]]
+            if {[get_full_name [lindex [get_property $pin clocks] 0]] ne $clock} {
+                continue
+            }
+            set a [get_property $pin arrival_max_rise]
+            if {$distance <= $::feed_radius && $a < $best_arrival} {
+                set best $input
                 set best_arrival $a
             }
+            if {$a < $far_arrival} {
+                set far $input
+                set far_arrival $a
+            }
+        }
+        # Within 400 um the window table's clk0 found only a net 0.8 ns later than the other feeds' once its read
+        # registers were gated (-0.062 ns against -0.40 after balance). A net up to 800 um away is taken where it
+        # arrives more than 0.3 ns earlier.
+        if {$far_arrival < $best_arrival - 0.3} {
+            set best $far
+            set best_arrival $far_arrival
         }
         set name [$own getName]_${entry_name}_[[$iterm getMTerm] getName]
         set group [odb::dbInst_create $block $group_master $name]
@@ -311,14 +352,15 @@ proc settle {} {
     estimate_parasitics -placement
 }
 
-# A pad of the given delay at ss: clkdlybuf4s50 (0.8 ns) and clkdlybuf4s25 (0.45 ns) take half the energy of
-# a clkbuf_2 chain of the same delay, and clkbuf_2 (0.25 ns) makes up the rest. Each is chosen with 0.1 ns
-# in hand, since a cell that overshoots is trimmed whole.
+# A pad of the given delay at ss: clkdlybuf4s50 (0.8 ns) and clkdlybuf4s25 (0.45 ns) take the large steps, and
+# clkbuf_1 (0.25 ns) makes up the rest. At typical a clkbuf_1 takes 16 fJ a cycle where a clkbuf_2 of the same
+# delay takes 26 fJ, and it drives a single pad or group input. Each is chosen with 0.1 ns in hand, since a cell
+# that overshoots is trimmed whole.
 proc pad {inst delay name} {
     set location [lmap value [$inst getLocation] {expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}}]
     set gated [expr {[$inst findITerm GCLK] ne "NULL"}]
     set cells {}
-    # Behind a gate the first pad drives the roots of the gate's tree, which a clkbuf_2 or a delay cell
+    # Behind a gate the first pad drives the roots of the gate's tree, which a clkbuf_1 or a delay cell
     # drives too slowly, so a clkbuf_4 takes that place. Later pads drive a single pad input.
     set padded 0
     if {$gated} {
@@ -341,7 +383,7 @@ proc pad {inst delay name} {
         set delay [expr {$delay - 0.45}]
     }
     while {$delay >= 0.2 || ![llength $cells]} {
-        lappend cells clkbuf_2
+        lappend cells clkbuf_1
         set delay [expr {$delay - 0.25}]
     }
     foreach cell $cells {
@@ -413,6 +455,76 @@ foreach gap [lrange [lsort -real -decreasing -index 1 $late] 0 7] {
     incr express
 }
 settle
+
+# SIZING BELOW EARLY GATES
+# The tree builder puts a clkbuf_16 at every node below the gates: 1,544 of them in the final netlist of run
+# R22, about one for every seven flops, which drew 11.2 mW of the clock network's 24.1 mW on the sign-off
+# workload. Below a gate whose flops arrive at least 0.2 ns ahead of the target, every such buffer with an
+# estimated load of at most 35 fF becomes a clkbuf_8, deepest first, so that each parent is judged with its
+# children's smaller inputs. There a clkbuf_8 passes under 0.08 ns of slew at typical, the edge of the clkbuf_16
+# trees it replaces, and the delay it adds is taken from the pads that the gate would get. Sized below every
+# gate on R22's placement, the 97th percentile of the sinks rose by 0.1 ns on placement estimates, which the
+# insertion limit of 3.5 ns does not leave, so the late banks that set the target keep their clkbuf_16.
+set tree_buffers {}
+foreach gap [gate_gaps $target] {
+    lassign $gap input lateness inst
+    if {$lateness > -0.2 || [$inst findITerm GCLK] eq "NULL"} {
+        continue
+    }
+    set pending [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            set child [$iterm getInst]
+            if {[$iterm isInputSignal] && [regexp {^clkbuf_(\d+)_} [$child getName]]} {
+                lappend pending [[$child findITerm X] getNet]
+                lappend tree_buffers [list [lindex [split [$child getName] _] 1] $child]
+            }
+        }
+    }
+}
+set sized 0
+foreach item [lsort -integer -decreasing -index 0 $tree_buffers] {
+    set inst [lindex $item 1]
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__clkbuf_16" && [net_load [[$inst findITerm X] getNet]] <= 35.0} {
+        replace_cell [$inst getName] sky130_fd_sc_hd__clkbuf_8
+        incr sized
+    }
+}
+estimate_parasitics -placement
+utl::info FLW 963 "Sizing below early gates: $sized of [llength $tree_buffers] tree buffers take clkbuf_8."
+
+# EARLY BRANCHES
+# A branch buffer whose every gate and group is still at least 0.25 ns early would only get pads below it, and
+# its clkbuf_16 never stops. Such a branch with an estimated load of at most 250 fF becomes a clkbuf_8, at most
+# about 0.2 ns slower there at ss, and the pads below it shrink by as much. A branch that feeds a scheduled
+# group keeps its drive, since the schedule needs that early side.
+set gaps_by_input {}
+foreach gap [gate_gaps $target] {
+    lassign $gap input lateness
+    dict set gaps_by_input [$input getName] $lateness
+}
+set slowed 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(core|axi)_clock_branch_} [$inst getName]]} {
+        continue
+    }
+    set early 1
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {![dict exists $gaps_by_input [$iterm getName]] || [dict get $gaps_by_input [$iterm getName]] > -0.25} {
+            set early 0
+        }
+    }
+    if {$early && [net_load [[$inst findITerm X] getNet]] <= 250.0} {
+        replace_cell [$inst getName] sky130_fd_sc_hd__clkbuf_8
+        incr slowed
+    }
+}
+settle
+utl::info FLW 964 "Early branches: $slowed branch buffers take clkbuf_8."
 
 # GATE PADS
 proc pad_early {target} {

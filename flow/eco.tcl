@@ -246,6 +246,102 @@ proc overloaded_nets {margin} {
     return $nets
 }
 
+# CLOCK SKEW
+# The sink balance of the tree stage reads placement estimates. On the routed database of run R24 the branch wires
+# of three regions came out up to 0.19 ns faster than estimated, and the earliest ordinary flops arrived 0.606 ns
+# ahead of the latest at the slow corner, over the 0.6 ns of the specification. Each round therefore reads the
+# arrivals on the extracted parasitics, and every clock gate or ungated group whose earliest ordinary flop is more
+# than skew_goal ahead of the latest ordinary flop gets a clkbuf_1 ahead of its clock input, which drives that
+# input alone and adds 0.1 to 0.2 ns there at the slow corner. The ordinary flops are those of the clock report:
+# every register clock pin other than macro pins and the sinks of the skew schedule. The goal leaves 0.05 ns of the
+# limit to the rerouted branch nets. A gate or group whose latest flop is within 0.3 ns of the latest is left with
+# a warning, since the pad could make it the latest. Hold repair of the same round sees the later capture, and a
+# scan chain passes from one gate or group to another only through a lockup latch.
+set skew_goal 0.55
+source $::env(PROJECT_DIR)/constraints/skew_schedule.tcl
+set ::scheduled_pins {}
+foreach entry $skew_schedule {
+    foreach pattern [dict get $entry pins] {
+        foreach pin [get_pins -quiet $pattern] {
+            dict set ::scheduled_pins [get_full_name $pin] 1
+        }
+    }
+}
+if {![dict size $::scheduled_pins]} {
+    utl::error FLW 965 "The skew schedule matches no pin."
+}
+
+# The clock gate or ungated group that each ordinary flop hangs from, with the earliest and latest late rising
+# arrival of its flops, as {name {min max}}; a flop behind neither is listed under the cell its clock came from.
+proc clock_sources {} {
+    set sources [dict create]
+    foreach pin [all_registers -clock_pins] {
+        if {[string match sky130_sram_* [[[$pin instance] cell] name]] || [dict exists $::scheduled_pins [get_full_name $pin]]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || $arrival < 0 || $arrival > 1e6} {
+            utl::error FLW 966 "[get_full_name $pin] has no clock arrival."
+        }
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        set name NONE
+        while {$driver ne "NULL"} {
+            set inst [$driver getInst]
+            set name [$inst getName]
+            if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] || [regexp {^(core|axi)_group_} $name]
+                || [$inst findITerm A] eq "NULL"} {
+                break
+            }
+            set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        }
+        if {[dict exists $sources $name]} {
+            lassign [dict get $sources $name] low high
+            dict set sources $name [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
+        } else {
+            dict set sources $name [list $arrival $arrival]
+        }
+    }
+    return $sources
+}
+
+proc report_skew {label} {
+    set sources [clock_sources]
+    set lows [lmap {name range} $sources {lindex $range 0}]
+    set highs [lmap {name range} $sources {lindex $range 1}]
+    set low [tcl::mathfunc::min {*}$lows]
+    set high [tcl::mathfunc::max {*}$highs]
+    utl::report [format "%s: ordinary flops %.3f to %.3f ns, skew %.3f ns" $label $low $high [expr {$high - $low}]]
+    return [list $sources $low $high]
+}
+
+proc pad_skew {round} {
+    lassign [report_skew "Round $round clock skew before pads"] sources low high
+    set pads 0
+    dict for {name range} $sources {
+        lassign $range first last
+        if {$first >= $high - $::skew_goal} {
+            continue
+        }
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL" || !([string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] || [regexp {^(core|axi)_group_} $name])} {
+            utl::warn FLW 967 [format "Clock skew: flops from %s arrive %.3f ns before the latest, behind no gate or group, left as they are." $name [expr {$high - $first}]]
+            continue
+        }
+        if {$last > $high - 0.3} {
+            utl::warn FLW 967 [format "Clock skew: %s spans %.3f to %.3f ns, too near the latest %.3f ns for a pad." $name $first $last $high]
+            continue
+        }
+        set input [expr {[$inst findITerm CLK] ne "NULL" ? [$inst findITerm CLK] : [$inst findITerm A]}]
+        set location [lmap value [$inst getLocation] {expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}}]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 -load_pins [get_pins [$input getName]] -location $location \
+            -buffer_name eco_clock_pad -net_name eco_clock_pad_clk
+        utl::report [format "Round %d: clock pad ahead of %s, its flops %.3f to %.3f ns" $round $name $first $last]
+        incr pads
+    }
+    utl::report "Round $round: $pads clock pads"
+    return $pads
+}
+
 proc timed {label command} {
     set start [clock seconds]
     uplevel 1 $command
@@ -294,6 +390,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     # the repair. Buffer removal under incremental routing stopped with GRT-0703, since routes loaded from
     # guides have no segment ends at the pins, so setup repair keeps every buffer.
     global_route -start_incremental
+
+    # CLOCK SKEW
+    pad_skew $round
 
     # OVERLOADED NETS
     # The resizer buffers a net by its own wire estimate, which misses the diodes and detours of the routed
@@ -390,6 +489,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
     timed "Round $round extraction" extract_corners
     report_figures "Round $round extracted"
+    report_skew "Round $round extracted clock skew"
     if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && [dict size [overloaded_nets 0]] == 0} {
         break
     }

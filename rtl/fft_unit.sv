@@ -153,18 +153,20 @@ module fft_unit #(
     logic                stage1_overflow;
 
     sram_256x32 #(
+        .READ0     (1'b0),
         .WDATA_REG (1'b0)
     ) u_delay256 (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .cs0    (win_valid),
-        .we0    (win_valid),
-        .addr0  (8'(stage1_position + 9'd1)),
-        .wdata0 (stage1_write),
-        .rdata0 (),
-        .cs1    (win_valid),
-        .addr1  (8'(stage1_position + 9'd3)),
-        .rdata1 (delay256_read)
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .cs0     (win_valid),
+        .we0     (win_valid),
+        .addr0   (8'(stage1_position + 9'd1)),
+        .wdata0  (stage1_write),
+        .rdata0  (),
+        .cs1     (win_valid),
+        .addr1   (8'(stage1_position + 9'd3)),
+        .rdata1  (delay256_read)
     );
 
     fft_memory_butterfly #(
@@ -194,18 +196,20 @@ module fft_unit #(
     logic                stage2_overflow;
 
     sram_256x32 #(
+        .READ0     (1'b0),
         .WDATA_REG (1'b0)
     ) u_delay128 (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .cs0    (win_valid),
-        .we0    (win_valid),
-        .addr0  ({1'b0, 7'(stage2_position + 9'd1)}),
-        .wdata0 (stage2_write),
-        .rdata0 (),
-        .cs1    (win_valid),
-        .addr1  ({1'b0, 7'(stage2_position + 9'd3)}),
-        .rdata1 (delay128_read)
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .cs0     (win_valid),
+        .we0     (win_valid),
+        .addr0   ({1'b0, 7'(stage2_position + 9'd1)}),
+        .wdata0  (stage2_write),
+        .rdata0  (),
+        .cs1     (win_valid),
+        .addr1   ({1'b0, 7'(stage2_position + 9'd3)}),
+        .rdata1  (delay128_read)
     );
 
     fft_memory_butterfly #(
@@ -282,16 +286,17 @@ module fft_unit #(
     logic                twiddle3_overflow;
 
     sram_256x32 u_twiddle (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .cs0    (tw_req || win_valid),
-        .we0    (tw_req && tw_write),
-        .addr0  (tw_req ? tw_addr : {1'b0, twiddle3_address}),
-        .wdata0 (tw_wdata),
-        .rdata0 (twiddle3_word),
-        .cs1    (win_valid),
-        .addr1  ({1'b0, twiddle6_address}),
-        .rdata1 (twiddle6_word)
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .cs0     (tw_req || win_valid),
+        .we0     (tw_req && tw_write),
+        .addr0   (tw_req ? tw_addr : {1'b0, twiddle3_address}),
+        .wdata0  (tw_wdata),
+        .rdata0  (twiddle3_word),
+        .cs1     (win_valid),
+        .addr1   ({1'b0, twiddle6_address}),
+        .rdata1  (twiddle6_word)
     );
 
     fft_twiddle_multiplier #(

@@ -208,17 +208,20 @@ module rotacc_unit #(
     logic [31:0] bins_word;
     logic [31:0] bins_unused;
 
-    sram_512x32 u_bins (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .cs0    (bin_write),
-        .we0    (bin_write),
-        .addr0  (bin_addr),
-        .wdata0 (bin_wdata),
-        .rdata0 (bins_unused),
-        .cs1    (reading || bins_host_read),
-        .addr1  (reading ? {half_q, read_k} : host_addr_q),
-        .rdata1 (bins_word)
+    sram_512x32 #(
+        .READ0 (1'b0)
+    ) u_bins (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .cs0     (bin_write),
+        .we0     (bin_write),
+        .addr0   (bin_addr),
+        .wdata0  (bin_wdata),
+        .rdata0  (bins_unused),
+        .cs1     (reading || bins_host_read),
+        .addr1   (reading ? {half_q, read_k} : host_addr_q),
+        .rdata1  (bins_word)
     );
 
     // ROTATION ANGLE
@@ -329,30 +332,36 @@ module rotacc_unit #(
 
     assign accum_read_addr = accum_pass_read ? accum_read_k : host_addr_q[7:0];
 
-    sram_256x32 u_accum_i (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .cs0    (sum_valid),
-        .we0    (sum_valid),
-        .addr0  (accum_write_k),
-        .wdata0 (write_i),
-        .rdata0 (accum_i_unused),
-        .cs1    (accum_pass_read || accum_host_read_i),
-        .addr1  (accum_read_addr),
-        .rdata1 (accum_i_word)
+    sram_256x32 #(
+        .READ0 (1'b0)
+    ) u_accum_i (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .cs0     (sum_valid),
+        .we0     (sum_valid),
+        .addr0   (accum_write_k),
+        .wdata0  (write_i),
+        .rdata0  (accum_i_unused),
+        .cs1     (accum_pass_read || accum_host_read_i),
+        .addr1   (accum_read_addr),
+        .rdata1  (accum_i_word)
     );
 
-    sram_256x32 u_accum_q (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .cs0    (sum_valid),
-        .we0    (sum_valid),
-        .addr0  (accum_write_k),
-        .wdata0 (write_q),
-        .rdata0 (accum_q_unused),
-        .cs1    (accum_pass_read || accum_host_read_q),
-        .addr1  (accum_read_addr),
-        .rdata1 (accum_q_word)
+    sram_256x32 #(
+        .READ0 (1'b0)
+    ) u_accum_q (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .cs0     (sum_valid),
+        .we0     (sum_valid),
+        .addr0   (accum_write_k),
+        .wdata0  (write_q),
+        .rdata0  (accum_q_unused),
+        .cs1     (accum_pass_read || accum_host_read_q),
+        .addr1   (accum_read_addr),
+        .rdata1  (accum_q_word)
     );
 
     // ADD

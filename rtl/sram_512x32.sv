@@ -1,9 +1,11 @@
 // One 512x32 1RW+1R memory macro with its port registers.
 module sram_512x32 #(
-    parameter bit WDATA_REG = 1'b1  // 0: write data goes straight to the macro pin
+    parameter bit WDATA_REG = 1'b1,  // 0: write data goes straight to the macro pin
+    parameter bit READ0     = 1'b1   // 0: port 0 only writes, and rdata0 is tied low
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        cs0,
     input  logic        we0,
     input  logic [8:0]  addr0,
@@ -55,9 +57,51 @@ module sram_512x32 #(
         end
     endgenerate
 
-    // Read data is captured on every edge, so no logic sits in front of these registers.
+    // READ REGISTERS
+    // A read register is clocked only at the edge that ends a read of its port, so no logic sits in front
+    // of it and it holds the last word read while the macro is idle. The macro registers the select once
+    // more, so the read runs a cycle after the select register's and the enable is a copy of it.
+    logic read0_q;
+    logic read1_q;
+    logic read1_clk;
+
     always_ff @(posedge clk) begin
-        rdata0 <= dout0;
+        if (!rst_n) begin
+            read0_q <= 1'b0;
+            read1_q <= 1'b0;
+        end else begin
+            read0_q <= !csb0_q && web0_q;
+            read1_q <= !csb1_q;
+        end
+    end
+
+    generate
+        if (READ0) begin : g_read0
+            logic read0_clk;
+
+            clock_gate u_read0_gate (
+                .clk         (clk),
+                .enable      (read0_q),
+                .test_enable (scan_en),
+                .gated_clk   (read0_clk)
+            );
+
+            always_ff @(posedge read0_clk) begin
+                rdata0 <= dout0;
+            end
+        end else begin : g_write_only
+            assign rdata0 = '0;
+        end
+    endgenerate
+
+    clock_gate u_read1_gate (
+        .clk         (clk),
+        .enable      (read1_q),
+        .test_enable (scan_en),
+        .gated_clk   (read1_clk)
+    );
+
+    always_ff @(posedge read1_clk) begin
         rdata1 <= dout1;
     end
 

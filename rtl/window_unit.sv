@@ -181,16 +181,17 @@ module window_unit #(
     assign read_enable = (state != STOPPED) || slot_good_q;
 
     sram_256x32 u_table (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .cs0    (tab_req),
-        .we0    (tab_write),
-        .addr0  (tab_addr),
-        .wdata0 (tab_wdata),
-        .rdata0 (table_word),
-        .cs1    (read_enable),
-        .addr1  (read_index),
-        .rdata1 (coefficient_word)
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .scan_en (scan_en),
+        .cs0     (tab_req),
+        .we0     (tab_write),
+        .addr0   (tab_addr),
+        .wdata0  (tab_wdata),
+        .rdata0  (table_word),
+        .cs1     (read_enable),
+        .addr1   (read_index),
+        .rdata1  (coefficient_word)
     );
 
     // HOST ACCESS
