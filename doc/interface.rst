@@ -53,7 +53,7 @@ A write with WSTRB other than 4'b1111 is not performed and is answered with SLVE
 Register map
 ------------
 
-Addresses are byte addresses of 32-bit words, and address bits 1 and 0 are ignored. The slave answers only OKAY and SLVERR. The configuration registers live in the AXI domain and always answer OKAY when the slave is out of reset. The core registers, tables and spectrum live in the core domain behind the bridge and answer SLVERR while the core is in reset. Out of reset, BRESP and RRESP read OKAY and RDATA is undefined until the first read response.
+Addresses are byte addresses of 32-bit words, and address bits 1 and 0 are ignored. The slave answers only OKAY and SLVERR. The configuration registers live in the AXI domain and always answer OKAY when the slave is out of reset. The core registers, tables and spectrum live in the core domain behind the bridge and answer SLVERR while the core is in reset. Out of reset, BRESP and RRESP read OKAY and RDATA is undefined until the first read response. From release 1.1 the read register behind each memory port is clocked only at the edge that ends a read of that port, and holds the word read until the next one (see the specification's clocking section); a read of a table, the spectrum or the accumulators returns its word in the same cycle of the access as before.
 
 ============ ================= ====== ========== ===============================================================
 address      name              access reset      function

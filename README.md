@@ -2,9 +2,9 @@
 
 Chitina-DCS is the dual-comb spectral-line tracking engine of a gas-analyzer SoC. It windows each 512-sample interferogram frame, transforms it with a 512-point radix-2^3 delay-feedback FFT, measures the magnitude and phase of 256 lines with a pipelined CORDIC, fits a magnitude-weighted phase ramp with forgetting, sends offset and spacing to the comb servo every frame, and accumulates the counter-rotated lines into 32-bit I/Q spectra that software reads over AXI4-Lite. It is one flat sky130hd block, `chitina_dcs`, with seven SRAM macros, three clocks (core_clk 83.33 MHz, axi_clk, scan_clk) and two modes (func, shift).
 
-**Release 1.0** is commit 9425343, built by run R22 (below), and it remains the released design. It is signed off: SIGNOFF PASS from `make signoff` of a clean checkout, SIGNOFF PASS from `signoff run --release` on that run's results with the locked limits and the record compared, and every own check within its target on the same database, the skew schedule included. Head builds the same RTL and clock hooks.
+**Release 1.0** is commit 9425343, built by run R22 (below), and it remains the released design. It is signed off: SIGNOFF PASS from `make signoff` of a clean checkout, SIGNOFF PASS from `signoff run --release` on that run's results with the locked limits and the record compared, and every own check within its target on the same database, the skew schedule included. Head no longer builds it: its RTL and clock hooks are release 1.1's.
 
-**Release 1.1 is not declared.** Its build, run R24 of commit b078f56, met both of its targets (clock network 20.61 mW on the sign-off workload against 21.0 mW, idle 12.7% of full load against 13%) with SIGNOFF PASS, but skew among ordinary flops came to 0.606 ns against the specification's 0.6 ns (`runs/r24_clock_power.rst`). Head therefore went back to release 1.0's RTL and clock hooks, and the two 1.1 targets stand open in `signoff/pending`.
+**Release 1.1 is not declared yet.** Its first build, run R24 of commit b078f56, met both of its targets (clock network 20.61 mW on the sign-off workload against 21.0 mW, idle 12.7% of full load against 13%) with SIGNOFF PASS, but skew among ordinary flops came to 0.606 ns against the specification's 0.6 ns (`runs/r24_clock_power.rst`). Head (from commit cde2aca) carries release 1.1's RTL and clock hooks again, with a clock skew step in the ECO stage that pads the gates and groups whose flops the routed tree left early; on a copy of R24's routed database it took the skew to 0.538 ns (trial E1, `runs/r25_skew_eco.rst`). The clean-checkout build of cde2aca, run R25, is under way, and `signoff/pending` is empty for it.
 
 ![Routed layout, cells coloured by unit: window orange-yellow, FFT light blue, line phase green, fit orange, rotate-accumulate pink, host yellow, macros dark grey](doc/layout_routed.png)
 
@@ -64,7 +64,7 @@ R24's floorplan and chain checks passed as well. Its idle figure is `scripts/idl
 
 ## State
 
-Release 1.0 is declared on R22 (commit 9425343). `make signoff` of a clean checkout gave SIGNOFF PASS at chitina_dcs, and every own check passed on the same database (clock report with the skew schedule, hold buffers, idle power, four-state, scan shift, floorplan and chains, SRAM input slew). `runs/signoff.csv` is its record (commit 42c1758), the worst setup and hold paths of each mode and corner are in `runs/r22_worst_paths.rst`, and `signoff/pending` was empty then. It now holds release 1.1's two targets, since the locked limits gained the clock power goal. `signoff run signoff/chitina_dcs.toml --release -D flow=<R22's flow folder> -j 4`, run from this checkout at commit 42c1758 on R22's results, gave `SIGNOFF PASS chitina_dcs: 31 passed; not applicable: rebuilt, levels, faults`, with the locked limits and R22's record compared.
+Release 1.0 is declared on R22 (commit 9425343). `make signoff` of a clean checkout gave SIGNOFF PASS at chitina_dcs, and every own check passed on the same database (clock report with the skew schedule, hold buffers, idle power, four-state, scan shift, floorplan and chains, SRAM input slew). `runs/signoff.csv` is its record (commit 42c1758), the worst setup and hold paths of each mode and corner are in `runs/r22_worst_paths.rst`, and `signoff/pending` was empty then. The locked limits have since gained release 1.1's clock power goal, which R22's design does not meet (24.097 mW). `signoff run signoff/chitina_dcs.toml --release -D flow=<R22's flow folder> -j 4`, run from this checkout at commit 42c1758 on R22's results, gave `SIGNOFF PASS chitina_dcs: 31 passed; not applicable: rebuilt, levels, faults`, with the locked limits and R22's record compared.
 
 Closed: the specification (`doc/spec.rst`), the interface description (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model and its cases, the full-size RTL at FFT_WIDTH 13 (frozen at commit 41c027c), the self-checking testbench with coverage and mutants in CI, scan, the outline (2,754 x 1,836 um core, within the outline goal), the clock structure with idle power, insertion delay and hold buffers within target, the skew schedule, and the ECO stage, which buffers the nets that the routed wires and antenna diodes overload and routes clean (`runs/r18_eco_overloads.rst`). The hand-off views are written from the ECO stage's database and read back, with SDCs that read without the sign-off tool and carry the skew schedule as comments. The integration notes (`doc/integration.rst`) give pins, clocks with insertion delay at each corner, the skew schedule, budgets, resets, scan, supplies and IR drop, all from R22.
 
@@ -72,8 +72,8 @@ The skew schedule (specification, section "Skew schedule") clocks both pins of e
 
 Open:
 
-- Release 1.1. Its two targets stand in `signoff/pending`: head builds release 1.0's design, whose clock network took 24.097 mW and whose idle share was 14.7% in R22. R24 met both, and missed the 0.6 ns skew by 6 ps. The earliest flops of R24 sit below two gates (u_line stage 3, the bypass bank of u_fft/u_rotate8), whose padding was not read, and no fix of the sink balance was tried (`runs/r24_clock_power.rst`).
-- A third control mutant survived in R24's design (`sram_256x32.sv:31`, the chip selects' reset value inverted). It goes with the 1.1 RTL, not with head's.
+- Release 1.1: run R25 (commit cde2aca) is under way; until it passes, the clock power goal and the 13% idle target are met only by R24, whose skew missed.
+- A third control mutant survived in R24's design (`sram_256x32.sv:31`, the chip selects' reset value inverted). It goes with the 1.1 RTL, which head carries again.
 
 The rest is open since release 1.0 (none of these is a target of the specification that R22 misses):
 
