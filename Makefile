@@ -1,7 +1,7 @@
 PYTHON ?= /usr/bin/python3
 SIGNOFF_CONFIG := signoff/chitina_dcs.toml
 
-.PHONY: ci model-check cases cases-check signoff-function early signoff own-checks check-chains scan-shift clock-report macro-pin-slew path-excerpts
+.PHONY: ci model-check cases cases-check sram-wrappers-check signoff-function early signoff own-checks check-chains scan-shift clock-report macro-pin-slew path-excerpts
 
 include flow/flow.mk
 include flow/eco.mk
@@ -26,6 +26,30 @@ cases-check:
 	$(PYTHON) model/gen_cases.py --out build/cases
 	diff -r tests/cases build/cases
 
+# SRAM WRAPPERS
+# The kit's SRAM models print every access, so the bench compiles copies with VERBOSE cleared. Verilator
+# prints its own lines after the bench's verdict unless it runs quiet, and keeps going past an $error only
+# with an error limit.
+SRAM_WRAPPERS_RTL ?= rtl
+SRAM_WRAPPERS_BUILD = build/sram_wrappers
+SRAM_WRAPPERS_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+SRAM_WRAPPERS_MACROS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+
+sram-wrappers-check:
+	rm -rf $(SRAM_WRAPPERS_BUILD)
+	mkdir -p $(SRAM_WRAPPERS_BUILD)
+	for macro in $(SRAM_WRAPPERS_MACROS); do \
+	    sed 's/parameter VERBOSE = 1 /parameter VERBOSE = 0 /' $(SRAM_WRAPPERS_MODELS)/$$macro.v > $(SRAM_WRAPPERS_BUILD)/$$macro.v && \
+	    grep -q 'parameter VERBOSE = 0 ' $(SRAM_WRAPPERS_BUILD)/$$macro.v || exit 1; \
+	done
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module sram_wrappers_tb \
+	    --build-jobs 2 --Mdir $(SRAM_WRAPPERS_BUILD)/obj tests/sram_wrappers/sram_wrappers_tb.sv \
+	    $(SRAM_WRAPPERS_RTL)/sram_256x32.sv $(SRAM_WRAPPERS_RTL)/sram_512x32.sv $(SRAM_WRAPPERS_RTL)/clock_gate.sv \
+	    $(foreach macro,$(SRAM_WRAPPERS_MACROS),$(SRAM_WRAPPERS_BUILD)/$(macro).v) > $(SRAM_WRAPPERS_BUILD)/verilator.log 2>&1 \
+	    || { tail -n 20 $(SRAM_WRAPPERS_BUILD)/verilator.log; exit 1; }
+	$(SRAM_WRAPPERS_BUILD)/obj/Vsram_wrappers_tb +verilator+quiet +verilator+error+limit+100 > $(SRAM_WRAPPERS_BUILD)/sim.log 2>&1; \
+	    cat $(SRAM_WRAPPERS_BUILD)/sim.log; test "$$(tail -n 1 $(SRAM_WRAPPERS_BUILD)/sim.log)" = "BENCH PASS"
+
 # SIGN-OFF
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
@@ -34,7 +58,7 @@ signoff-function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-ci: model-check cases-check signoff-function place check-floorplan check-chains early
+ci: model-check cases-check sram-wrappers-check signoff-function place check-floorplan check-chains early
 
 # SCAN CHAINS
 CHECK_CHAINS_ODB ?= $(FLOW_RESULTS)/3_place.odb
