@@ -13,12 +13,13 @@ odb = "$flow/results/sky130hd/chitina_dcs/$variant/6_final.odb"
 gds = "$flow/results/sky130hd/chitina_dcs/$variant/6_final.gds"
 
 # ECO
-# The stage only resizes and buffers, reroutes the nets it touched and adds diodes. Met5 and via4 carry only
-# the power grid, since signal routing ends at met4. With -D variant=base the routed database before the ECO
-# is judged against itself here.
+# The stage only resizes and buffers, pads early clock gates and groups, reroutes the nets it touched and adds
+# diodes. Its clock pads change the tree's cells and sinks by design, so the tree is held by the clock report
+# and the clocks check instead. Met5 and via4 carry only the power grid, since signal routing ends at met4.
+# With -D variant=base the routed database before the ECO is judged against itself here.
 [frozen]
 start = "$flow/results/sky130hd/chitina_dcs/base/6_final.odb"
-keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+keep = ["ports", "logic", "pins", "pin_order", "outline"]
 layers = ["met5", "via4"]
 
 [timing]
