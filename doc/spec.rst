@@ -397,6 +397,8 @@ Run R22 built that version from a clean checkout. Sign-off passed with setup +0.
 
 The pins' offsets at tt and ff are -0.181 to -0.306 ns and -0.123 to -0.197 ns, near the 0.37 ratio assumed above.
 
+Release 1.1 gates the read registers, which took the ungated groups that some feeds had started from, so a feed may also start on a clock gate's input net or on a net up to 800 um away that arrives 0.3 ns earlier. In its build, run R25, the macro clock pins arrive -0.285 to -0.605 ns from the ordinary flops' mean (2.881 to 3.420 ns, mean 3.086 ns) at ss with extracted parasitics, each within 0.21 ns of its listed -0.40 ns. Sign-off's worst hold at ff in functional mode is +0.075 ns.
+
 Timing budgets
 --------------
 

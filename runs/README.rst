@@ -45,8 +45,9 @@ R23T 93ef757    clock tree    not read  not read   repaired   not run  not run  
 R23  93ef757    clock tree    not read  not read   not run    not run  not run   not read     clean-clone make signoff with gated read registers; stopped, window table clk0 -0.074 ns (FLW-0943)
 R24  b078f56    ECO           +0.480    0          +0.050     n/a      0         0.853        clean-clone make signoff; SIGNOFF PASS, clock 20.61 mW, idle 12.7%; skew 0.606 ns fails, 1.1 not declared
 E1   cde2aca    ECO           +0.318    0          +0.075     n/a      0         not read     ECO clock skew step on R24's routed database; 10 pads, skew 0.607 to 0.538 ns; the stage's extracted figures
+R25  cde2aca    ECO           +0.469    0          +0.051     n/a      0         0.853        clean-clone make signoff with the ECO clock pads; SIGNOFF PASS, clock 20.69 mW, idle 12.7%, skew 0.538 ns; release 1.1
 ==== ========== ============= ========= ========== ========== ======== ========= ============ ==================================================
 
-Records of the runs that decided something: ``r01_synthesis_script.rst``, ``r02_first_placement.rst``, ``r03_placement_after_repipelining.rst``, ``r04_setup_repair_and_first_route.rst``, ``r05_placement_with_scan_chains.rst``, ``r06_first_routed_run.rst``, ``r07_own_clock_distribution.rst``, ``r08_release_build.rst``, ``r09_routed_clock_tree.rst``, ``r10_eco_on_r06.rst``, ``r11_release_build.rst``, ``r12_eco_routing_trial.rst``, ``r13_release_build.rst``, ``r15_release_build.rst``, ``r16_idle_power_tree.rst``, ``r16_bench_assertions.rst``, ``r16_release_build.rst``, ``r17_eco_routing.rst``, ``r18_eco_overloads.rst``, ``r18_release_build.rst``, ``r19_skew_schedule.rst``, ``r20_release_build.rst``, ``r21_skew_schedule.rst``, ``r22_release_build.rst``, ``r24_clock_power.rst``, ``r25_skew_eco.rst``. Worst paths: ``r06_worst_paths.rst``, ``r08_worst_paths.rst``, ``r11_worst_paths.rst``, ``r13_worst_paths.rst``, ``r16_worst_paths.rst``, ``r18_worst_paths.rst``, ``r22_worst_paths.rst``. ``signoff.csv`` is written by `signoff run --record` (run R22).
+Records of the runs that decided something: ``r01_synthesis_script.rst``, ``r02_first_placement.rst``, ``r03_placement_after_repipelining.rst``, ``r04_setup_repair_and_first_route.rst``, ``r05_placement_with_scan_chains.rst``, ``r06_first_routed_run.rst``, ``r07_own_clock_distribution.rst``, ``r08_release_build.rst``, ``r09_routed_clock_tree.rst``, ``r10_eco_on_r06.rst``, ``r11_release_build.rst``, ``r12_eco_routing_trial.rst``, ``r13_release_build.rst``, ``r15_release_build.rst``, ``r16_idle_power_tree.rst``, ``r16_bench_assertions.rst``, ``r16_release_build.rst``, ``r17_eco_routing.rst``, ``r18_eco_overloads.rst``, ``r18_release_build.rst``, ``r19_skew_schedule.rst``, ``r20_release_build.rst``, ``r21_skew_schedule.rst``, ``r22_release_build.rst``, ``r24_clock_power.rst``, ``r25_skew_eco.rst``. Worst paths: ``r06_worst_paths.rst``, ``r08_worst_paths.rst``, ``r11_worst_paths.rst``, ``r13_worst_paths.rst``, ``r16_worst_paths.rst``, ``r18_worst_paths.rst``, ``r22_worst_paths.rst``, ``r25_worst_paths.rst``. ``signoff.csv`` is written by `signoff run --record` (run R25).
 
 Rows at the tree or global route give setup after the tree and its repair. Rows at detailed route from R08 on give sign-off's slack on the extracted database, and the ECO rows give the stage's estimate after repair and the router's violations when it stopped (R10, R12), or sign-off's slack and the router's final count (R17, R18, R19; R16E and E1 give the stage's extracted figures). R11's and R13's area is sign-off's cell_area figure. R04's global-route row gives the overflow of the first 30 rip-up iterations.

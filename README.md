@@ -2,86 +2,89 @@
 
 Chitina-DCS is the dual-comb spectral-line tracking engine of a gas-analyzer SoC. It windows each 512-sample interferogram frame, transforms it with a 512-point radix-2^3 delay-feedback FFT, measures the magnitude and phase of 256 lines with a pipelined CORDIC, fits a magnitude-weighted phase ramp with forgetting, sends offset and spacing to the comb servo every frame, and accumulates the counter-rotated lines into 32-bit I/Q spectra that software reads over AXI4-Lite. It is one flat sky130hd block, `chitina_dcs`, with seven SRAM macros, three clocks (core_clk 83.33 MHz, axi_clk, scan_clk) and two modes (func, shift).
 
-**Release 1.0** is commit 9425343, built by run R22 (below), and it remains the released design. It is signed off: SIGNOFF PASS from `make signoff` of a clean checkout, SIGNOFF PASS from `signoff run --release` on that run's results with the locked limits and the record compared, and every own check within its target on the same database, the skew schedule included. Head no longer builds it: its RTL and clock hooks are release 1.1's.
+**Release 1.1** is the design of commit cde2aca, built by run R25 (below). It is signed off: SIGNOFF PASS from `make signoff` of a clean checkout, SIGNOFF PASS from `signoff run --release` on that run's results with the locked limits and the record compared, and every own check within its target on the same database. It recovers clock power: the clock network takes 20.69 mW on the sign-off workload (goal 21.0 mW; 24.10 mW in release 1.0) and idle standard-cell power is 12.7% of full load (release target 13%, requirement 15%; 14.7% in release 1.0), with every target of release 1.0 held. Head builds it.
 
-**Release 1.1 is not declared yet.** Its first build, run R24 of commit b078f56, met both of its targets (clock network 20.61 mW on the sign-off workload against 21.0 mW, idle 12.7% of full load against 13%) with SIGNOFF PASS, but skew among ordinary flops came to 0.606 ns against the specification's 0.6 ns (`runs/r24_clock_power.rst`). Head (from commit cde2aca) carries release 1.1's RTL and clock hooks again, with a clock skew step in the ECO stage that pads the gates and groups whose flops the routed tree left early; on a copy of R24's routed database it took the skew to 0.538 ns (trial E1, `runs/r25_skew_eco.rst`). The clean-checkout build of cde2aca, run R25, is under way, and `signoff/pending` is empty for it.
+**Release 1.0** is commit 9425343, built by run R22, signed off the same way (`runs/r22_release_build.rst`).
 
 ![Routed layout, cells coloured by unit: window orange-yellow, FFT light blue, line phase green, fit orange, rotate-accumulate pink, host yellow, macros dark grey](doc/layout_routed.png)
 
-The picture is run R22's final database (after routing, fill and the ECO stage) on the 2,754 x 1,836 um core. It is drawn by `scripts/layout_picture.py` from `scripts/dump_boxes.tcl` (cells only, no wires). Pins are red.
+The picture is run R25's final database (after routing, fill and the ECO stage) on the 2,754 x 1,836 um core. It is drawn by `scripts/layout_picture.py` from `scripts/dump_boxes.tcl` (cells only, no wires). Pins are red.
 
 ## Targets and results
 
-Every figure below is from R22, a single `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8` of commit 9425343 in a fresh clone with an empty build folder, 2 h 07 min (record `runs/r22_release_build.rst`). Figures marked extracted come from the ECO stage's routed database with its extracted parasitics.
+Every figure below is from R25, a single `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8` in a fresh clone of commit cde2aca with an empty build folder, 3 h 07 min (record `runs/r25_skew_eco.rst`). The clone was fast-forwarded to commit ff25df5 during the ECO stage, before sign-off began; no file that the flow reads differs between the two. Figures marked extracted come from the ECO stage's routed database with its extracted parasitics.
 
-| target (specification) | limit | measured in R22 | measured by |
+| target (specification) | limit | measured in R25 | measured by |
 |---|---|---|---|
 | sustained cycles per fit | 512 | 512 | signoff bench |
 | last sample to fit | 700 cycles | 637 | signoff bench |
 | bench runs against the model | all pass | 16 of 16 items | signoff bench |
-| line and branch coverage | 90% | 99.5% of lines, 98.4% of branches | signoff coverage |
-| mutants caught | 85% of all, 70% of control | 30 of 30, 18 of 20 control | signoff mutants |
+| line and branch coverage | 90% | 99.6% of lines, 98.4% of branches | signoff coverage |
+| mutants caught | 85% of all, 70% of control | 30 of 30, 17 of 20 control | signoff mutants |
 | no unknown control output after reset | 0 cycles | 0 of 7,898 | four_state_sim.py |
 | equivalence, structure, crossings | pass | pass | signoff logic |
-| final netlist against the RTL (rtl) | pass | pass, 7 of 7 (244 of 31,644 points rest on random cycles) | signoff rtl |
+| final netlist against the RTL (rtl) | pass | pass, 7 of 7 (244 of 31,671 points rest on random cycles) | signoff rtl |
 | every bench run on the synthesized and final netlists | pass | 22 of 22 | signoff gatesim |
-| unchanged by the ECO: ports, logic, clock tree, pins, outline, met5 and via4 | no change | 8 of 8 unchanged | signoff frozen |
-| insertion delay at ss, extracted | 3.5 ns | 3.454 ns | clock_report.tcl |
-| skew among ordinary flops at ss, extracted | 0.6 ns | 0.540 ns | clock_report.tcl |
-| scheduled offsets | 1.5 ns, each listed | 14 SRAM clock pins listed at -0.40 ns, routed -0.346 to -0.568 ns, each within the report's 0.25 ns of its listing | clock_report.tcl |
-| clock checks | port registers within 0.5 ns, pin slew 150 ps | 0.190 ns (core_clk at ss), 80.2 ps | signoff clocks |
-| hold buffers | 8% of standard-cell area | 1.14% (984 buffers) | hold_share.tcl |
-| idle standard-cell power | 15% of full load | 14.7% (idle 14.888 mW, full load 101.393 mW at tt) | idle_power.py |
-| scan chains | 8, each returning its pattern | 8 pass (10,311 scan flops, 276 lockup latches) | scan_shift_sim.py, check_chains.tcl |
-| utilization, aspect | 46%, 1.5:1 | 46.5%, 1.500 | check_floorplan.tcl |
+| unchanged by the ECO: ports, logic, pins, pin order, outline, met5 and via4 | no change | 7 of 7 unchanged | signoff frozen |
+| clock network power, sign-off workload | 21.0 mW (goal) | 20.692 mW | signoff goals |
+| idle standard-cell power | 13% of full load (release target; 15% required) | 12.7% (idle 12.166 mW, full load 95.804 mW at tt) | idle_power.py |
+| insertion delay at ss, extracted | 3.5 ns | 3.420 ns | clock_report.tcl |
+| skew among ordinary flops at ss, extracted | 0.6 ns | 0.538 ns (2.881 to 3.420 ns) | clock_report.tcl |
+| scheduled offsets | 1.5 ns, each listed | 14 SRAM clock pins listed at -0.40 ns, routed -0.285 to -0.605 ns, each within the report's 0.25 ns of its listing | clock_report.tcl |
+| clock checks | port registers within 0.5 ns, pin slew 150 ps | 0.159 ns (core_clk at ss), 113.1 ps | signoff clocks |
+| hold buffers | 8% of standard-cell area | 1.03% (882 buffers) | hold_share.tcl |
+| scan chains | 8, each returning its pattern | 8 pass (10,320 scan flops, 281 lockup latches) | scan_shift_sim.py, check_chains.tcl |
+| utilization, aspect | 46%, 1.5:1 | 46.3%, 1.500 | check_floorplan.tcl |
 | die area (outline goal) | 5,154,000 um2 | 5,153,909 um2 | signoff goals |
-| setup at ss, extracted | 0 | +0.475 ns | signoff slack |
-| hold at every corner, extracted | 0 | +0.078 ns (ff, shift); +0.086 ns (ff, func) | signoff slack |
+| setup at ss, extracted | 0 | +0.469 ns | signoff slack |
+| hold at every corner, extracted | 0 | +0.051 ns (ff, shift); +0.075 ns (ff, func) | signoff slack |
 | slew and capacitance | Liberty (1.5 ns slew) | 0 pins over (19 of 19 items) | signoff electrical |
-| SRAM input slew at ss, extracted | 0.5 ns | 0.309 ns worst of 401 (an address) | macro_pin_slew.tcl |
-| antennas, placement, grid, routing, macros, power, IR drop | pass | pass (IR drop 0.042% VDD, 0.056% VSS) | signoff layout |
+| SRAM input slew at ss, extracted | 0.5 ns | 0.308 ns worst of 401 (a write data bit) | macro_pin_slew.tcl |
+| antennas, placement, grid, routing, macros, power, IR drop | pass | pass (IR drop 0.041% VDD, 0.056% VSS) | signoff layout |
 | DRC, LVS | pass | pass (SRAMs are the kit's black boxes) | signoff decks |
 | hand-off views read back | every view | LEF, Liberty at ss, tt and ff, netlist, both SDCs | make handoff |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS chitina_dcs, 29 checks passed | signoff |
 | release verdict | SIGNOFF PASS | SIGNOFF PASS chitina_dcs, 31 checks passed (lock and record compared) | signoff --release |
 
-## Release 1.1 (not declared)
+The worst setup and hold paths of each mode and corner are in `runs/r25_worst_paths.rst`.
 
-Release 1.1 asks for at most 21.0 mW of clock network power on the sign-off workload (a goal in the locked limits) and idle standard-cell power at most 13% of full load, with every 1.0 target held. `runs/r24_clock_power.rst` has the split of R22's power by clock cell class, the resizing and tree-stage trials, and the build. Commits 93ef757, a432ce1 and b078f56 gate the read registers behind each SRAM with a registered copy of the port's select, size the ungated groups and the schedule feeds to their loads, give clkbuf_8 to the tree buffers below gates that arrive 0.2 ns early and to branches 0.25 ns early, pad with clkbuf_1, and let a schedule feed start from a gate's net or from up to 800 um away. R23 (commit 93ef757) stopped in the tree stage on the window table's clk0 (FLW-0943).
+## Release 1.1
 
-| target | limit | R22 (release 1.0) | R24 (commit b078f56) | measured by |
-|---|---|---|---|---|
-| clock network power, sign-off workload | 21.0 mW (goal) | 24.097 mW | 20.611 mW | signoff goals |
-| idle standard-cell power | 13% of full load (15% required) | 14.7% (14.888 of 101.393 mW) | 12.7% (12.125 of 95.762 mW) | idle_power.py |
-| skew among ordinary flops at ss, extracted | 0.6 ns | 0.540 ns | **0.606 ns** (2.814 to 3.420 ns) | clock_report.tcl |
-| insertion delay at ss, extracted | 3.5 ns | 3.454 ns | 3.420 ns | clock_report.tcl |
-| scheduled offsets | within 0.25 ns of -0.40 ns | 14 of 14 | 14 of 14 (-0.346 to -0.599 ns) | clock_report.tcl |
-| hold buffers | 8% | 1.14% | 1.03% (882) | hold_share.tcl |
-| setup at ss, hold (worst corner), extracted | 0 | +0.475 ns, +0.078 ns | +0.480 ns, +0.050 ns | signoff slack |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | signoff |
+Release 1.1 asks for at most 21.0 mW of clock network power on the sign-off workload (a goal in the locked limits) and idle standard-cell power at most 13% of full load, with every 1.0 target held. `runs/r24_clock_power.rst` has the split of R22's power by clock cell class, the resizing and tree-stage trials and the first build, and `runs/r25_skew_eco.rst` the skew fix and the release build. The read registers behind each SRAM are gated by a registered copy of the port's select, the ungated groups and the schedule feeds are sized to their loads, the tree buffers below gates that arrive 0.2 ns early and branches 0.25 ns early take clkbuf_8, pads are clkbuf_1, and a schedule feed may start from a gate's net or from up to 800 um away. R23 stopped in the tree stage on the window table's clk0 (FLW-0943). R24 met both power targets and missed the skew by 6 ps, since the branch wires of three regions routed up to 0.19 ns faster than their placement estimates. The ECO stage now reads the extracted arrivals and puts a clkbuf_1 ahead of each gate or group whose earliest flop is more than 0.55 ns ahead of the latest (10 in R25), and sign-off's ECO comparison no longer holds the clock tree frozen. The flow places the pins from the logic, so most signal pins moved from release 1.0's positions, each bus on its side and layer as before; `doc/integration.rst` gives release 1.1's.
 
-R24's floorplan and chain checks passed as well. Its idle figure is `scripts/idle_power.py` started by hand on R24's final netlist and SPEF while the run's own copy of that check was still running. Not run on R24: the release check, the layout picture, the integration figures and the worst-path excerpts.
+| target | limit | R22 (release 1.0) | R24 (commit b078f56) | R25 (release 1.1) | measured by |
+|---|---|---|---|---|---|
+| clock network power, sign-off workload | 21.0 mW (goal) | 24.097 mW | 20.611 mW | 20.692 mW | signoff goals |
+| idle standard-cell power | 13% of full load | 14.7% (14.888 of 101.393 mW) | 12.7% (12.125 of 95.762 mW) | 12.7% (12.166 of 95.804 mW) | idle_power.py |
+| skew among ordinary flops at ss, extracted | 0.6 ns | 0.540 ns | **0.606 ns** | 0.538 ns | clock_report.tcl |
+| insertion delay at ss, extracted | 3.5 ns | 3.454 ns | 3.420 ns | 3.420 ns | clock_report.tcl |
+| scheduled offsets | within 0.25 ns of -0.40 ns | 14 of 14 | 14 of 14 | 14 of 14 (-0.285 to -0.605 ns) | clock_report.tcl |
+| hold buffers | 8% | 1.14% | 1.03% | 1.03% (882) | hold_share.tcl |
+| setup at ss, hold (worst corner), extracted | 0 | +0.475 ns, +0.078 ns | +0.480 ns, +0.050 ns | +0.469 ns, +0.051 ns | signoff slack |
+| sign-off power in all, sign-off workload | none | 116.11 mW | 111.84 mW | 111.92 mW | signoff power |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | signoff |
 
 ## State
 
-Release 1.0 is declared on R22 (commit 9425343). `make signoff` of a clean checkout gave SIGNOFF PASS at chitina_dcs, and every own check passed on the same database (clock report with the skew schedule, hold buffers, idle power, four-state, scan shift, floorplan and chains, SRAM input slew). `runs/signoff.csv` is its record (commit 42c1758), the worst setup and hold paths of each mode and corner are in `runs/r22_worst_paths.rst`, and `signoff/pending` was empty then. The locked limits have since gained release 1.1's clock power goal, which R22's design does not meet (24.097 mW). `signoff run signoff/chitina_dcs.toml --release -D flow=<R22's flow folder> -j 4`, run from this checkout at commit 42c1758 on R22's results, gave `SIGNOFF PASS chitina_dcs: 31 passed; not applicable: rebuilt, levels, faults`, with the locked limits and R22's record compared.
+Release 1.1 is declared on R25 (commit cde2aca). `make signoff` of a clean checkout gave SIGNOFF PASS at chitina_dcs, and every own check passed on the same database (clock report with the skew schedule, hold buffers, idle power, four-state, scan shift, floorplan and chains, SRAM input slew). `runs/signoff.csv` is its record (commit 307ab7e), and `signoff/pending` is empty. `signoff run signoff/chitina_dcs.toml --release -D flow=<R25's flow folder> -j 10`, run from this checkout at commit 307ab7e on R25's results, gave `SIGNOFF PASS chitina_dcs: 31 passed; not applicable: rebuilt, levels, faults`, with the locked limits and R25's record compared. Release 1.0's record and release check are those of R22 (commit 42c1758, `runs/r22_release_build.rst`).
 
-Closed: the specification (`doc/spec.rst`), the interface description (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model and its cases, the full-size RTL at FFT_WIDTH 13 (frozen at commit 41c027c), the self-checking testbench with coverage and mutants in CI, scan, the outline (2,754 x 1,836 um core, within the outline goal), the clock structure with idle power, insertion delay and hold buffers within target, the skew schedule, and the ECO stage, which buffers the nets that the routed wires and antenna diodes overload and routes clean (`runs/r18_eco_overloads.rst`). The hand-off views are written from the ECO stage's database and read back, with SDCs that read without the sign-off tool and carry the skew schedule as comments. The integration notes (`doc/integration.rst`) give pins, clocks with insertion delay at each corner, the skew schedule, budgets, resets, scan, supplies and IR drop, all from R22.
+Closed: the specification (`doc/spec.rst`), the interface description (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model and its cases, the full-size RTL at FFT_WIDTH 13 (frozen at commit 41c027c), the self-checking testbench with coverage and mutants in CI, scan, the outline (2,754 x 1,836 um core, within the outline goal), the clock structure with clock power, idle power, insertion delay, skew and hold buffers within target, the skew schedule, and the ECO stage, which pads the gates and groups that the routed tree left early, buffers the nets that the routed wires and antenna diodes overload and routes clean (`runs/r18_eco_overloads.rst`, `runs/r25_skew_eco.rst`). The hand-off views are written from the ECO stage's database and read back, with SDCs that read without the sign-off tool and carry the skew schedule as comments. The integration notes (`doc/integration.rst`) give pins, clocks with insertion delay at each corner, the skew schedule, budgets, resets, scan, supplies and IR drop, all from R25.
 
 The skew schedule (specification, section "Skew schedule") clocks both pins of every SRAM 0.40 ns ahead of the ordinary flops' mean at ss, for write hold at ff on the macro inputs. Each of its seven entries in `constraints/skew_schedule.tcl` names its pins, offset, path and reason. The clock hook gives each scheduled pin a clock buffer of its own fed from the earliest nearby branch, pads it to its offset on placement estimates and then again on global routes, and `scripts/clock_report.tcl` measures each pin on the routed database. With it, the worst functional hold at ss no longer ends at a macro input (+0.481 ns against R20's +0.340 ns at `u_window/u_table/u_macro/din0[10]`). Two earlier builds of it were set aside: R19 (one buffer for both pins of a macro: 0.67 ns of pin slew) and R21 (feeds beside the branch buffers: idle power 15.1% and two pins 0.28 and 0.30 ns off their listing); `runs/r21_skew_schedule.rst` and `runs/r22_release_build.rst` have the figures.
 
 Open:
 
-- Release 1.1: run R25 (commit cde2aca) is under way; until it passes, the clock power goal and the 13% idle target are met only by R24, whose skew missed.
-- A third control mutant survived in R24's design (`sram_256x32.sv:31`, the chip selects' reset value inverted). It goes with the 1.1 RTL, which head carries again.
+- The tree stage balances on placement estimates, and on R24's placement its gates and groups moved by sd 0.073 ns (-0.22 to +0.23 ns) against the mean once routed, mostly on the branch wires. The ECO's pads take back the early side only; the latest flops (u_rotacc's sum bank, 3.420 ns) keep 0.08 ns to the insertion limit, and the estimate was not corrected at its source.
+- The ECO's rerouted branch nets needed three antenna rounds in R25 (5, 2 and 2 nets), against one in R24, about 20 minutes more.
+- The control mutant at `sram_256x32.sv:31` (a chip select's reset value inverted) still survives the locked bench, which cannot see a macro selected through reset. The SRAM wrapper bench in `make ci` (`tests/sram_wrappers/`) catches it on both wrappers and both ports, and also catches the read registers' enables forced high. The write enable's reset value inverted survives that bench too, since the macro ignores it while deselected.
 
-The rest is open since release 1.0 (none of these is a target of the specification that R22 misses):
+The rest is open since release 1.0 (none of these is a target of the specification that R25 misses):
 
-- The routed scheduled pins moved by up to 0.18 ns from the hook's global-route figures (accum_q clk1 ended 0.168 ns from its listing, against the 0.25 ns tolerance). The drift was not traced net by net, so a change of placement may move a pin nearer that tolerance.
-- Hold at ff on each macro's write paths with the schedule was not tabulated path by path; sign-off's worst hold (+0.086 ns at ff in func mode, a flop-to-flop FFT delay) bounds them.
+- The routed scheduled pins move by up to about 0.2 ns from the hook's global-route figures. In R25 accum_i clk0 ended 0.205 ns from its listing, against the 0.25 ns tolerance (R22: 0.168 ns at accum_q clk1). The drift was not traced net by net, so a change of placement may move a pin nearer that tolerance.
+- Hold at ff on each macro's write paths with the schedule was not tabulated path by path; sign-off's worst hold (+0.075 ns at ff in func mode in R25) bounds them.
 - The antenna margin of global routing is a flat 30%, and global routing places about 6,300 diodes. Deriving the margin needs each net's global-route ratios beside the routed ones, which was not done.
 - The ECO stage runs one round. A second round stopped with EST-0104 on R16, and the cause was not traced.
-- The rtl check's pass rests partly on random runs (244 of 31,644 points).
+- The rtl check's pass rests partly on random runs (244 of 31,671 points in R25).
 - Two mutants survive in control logic (the fit sums' reset clear and one term of a clock-gate enable in the line unit). Neither is observable at the ports under the specification, and the bench may not reach inside the design (`runs/r16_bench_assertions.rst`).
 - The 256x32 SRAM wrapper's same-word assertion does not wait for a first reset, as the 512x32 wrapper's does since it fired on an all-ones start (`runs/r16_bench_assertions.rst`). It did not fire in 231 runs from random and all-ones starts and was left as it is.
 - The delay line's read bus (`delay128_read`, about 0.2 pF a bit) gives most of the ECO stage's buffers; its placement was not examined. Guiding the units by region was not tried.
@@ -90,7 +93,7 @@ The rest is open since release 1.0 (none of these is a target of the specificati
 
 Tools: the installed `signoff` command (the project's sign-off, required), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with slang, OpenROAD, Verilator and Icarus Verilog, Python 3 with NumPy, and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`.
 
-The test command, which CI runs through `.ci/run` (a rehearsal in a fresh clone of e6b7585 from a bare environment with an empty HOME passed in 16 minutes; later commits change only records and the README):
+The test command, which CI runs through `.ci/run` (a rehearsal in a fresh clone of 307ab7e from a bare environment with an empty HOME passed in 13 minutes; later commits change only documents and records):
 
     make ci
 
@@ -99,6 +102,7 @@ The test command, which CI runs through `.ci/run` (a rehearsal in a fresh clone 
 | `make model-check` | holds the reference model to floating-point references |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make cases-check` | fails if the committed cases differ from a fresh run of the generator |
+| `make sram-wrappers-check` | the SRAM wrapper bench: chip selects high through reset and while idle, read latency, read registers holding the last word read |
 | `make place` | synthesis, floorplan and placement in ORFS with our hooks, then our placement check |
 | `make check-floorplan` | holds the placed database and the flow settings to the floorplan and scan targets |
 | `make check-chains` | walks the eight scan chains of the placed database from port to port |
