@@ -68,7 +68,7 @@ Release 1.1 asks for at most 21.0 mW of clock network power on the sign-off work
 
 Release 1.1 is declared on R25 (commit cde2aca). `make signoff` of a clean checkout gave SIGNOFF PASS at chitina_dcs, and every own check passed on the same database (clock report with the skew schedule, hold buffers, idle power, four-state, scan shift, floorplan and chains, SRAM input slew). `runs/signoff.csv` is its record (commit 307ab7e), and `signoff/pending` is empty. `signoff run signoff/chitina_dcs.toml --release -D flow=<R25's flow folder> -j 10`, run from this checkout at commit 307ab7e on R25's results, gave `SIGNOFF PASS chitina_dcs: 31 passed; not applicable: rebuilt, levels, faults`, with the locked limits and R25's record compared. Release 1.0's record and release check are those of R22 (commit 42c1758, `runs/r22_release_build.rst`).
 
-Closed: the specification (`doc/spec.rst`), the interface description (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model and its cases, the full-size RTL at FFT_WIDTH 13 (frozen at commit 41c027c, then changed only by release 1.1's gated read registers), the self-checking testbench with coverage and mutants in CI, scan, the outline (2,754 x 1,836 um core, within the outline goal), the clock structure with clock power, idle power, insertion delay, skew and hold buffers within target, the skew schedule, and the ECO stage, which pads the gates and groups that the routed tree left early, buffers the nets that the routed wires and antenna diodes overload and routes clean (`runs/r18_eco_overloads.rst`, `runs/r25_skew_eco.rst`). The hand-off views are written from the ECO stage's database and read back, with SDCs that read without the sign-off tool and carry the skew schedule as comments. The integration notes (`doc/integration.rst`) give pins, clocks with insertion delay at each corner, the skew schedule, budgets, resets, scan, supplies and IR drop, all from R25.
+Closed: the specification (`doc/spec.rst`), the interface description (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model and its cases, the full-size RTL at FFT_WIDTH 13 (frozen at commit 41c027c, then changed only by assertions that wait for a first reset and by release 1.1's gated read registers), the self-checking testbench with coverage and mutants in CI, scan, the outline (2,754 x 1,836 um core, within the outline goal), the clock structure with clock power, idle power, insertion delay, skew and hold buffers within target, the skew schedule, and the ECO stage, which pads the gates and groups that the routed tree left early, buffers the nets that the routed wires and antenna diodes overload and routes clean (`runs/r18_eco_overloads.rst`, `runs/r25_skew_eco.rst`). The hand-off views are written from the ECO stage's database and read back, with SDCs that read without the sign-off tool and carry the skew schedule as comments. The integration notes (`doc/integration.rst`) give pins, clocks with insertion delay at each corner, the skew schedule, budgets, resets, scan, supplies and IR drop, all from R25.
 
 The skew schedule (specification, section "Skew schedule") clocks both pins of every SRAM 0.40 ns ahead of the ordinary flops' mean at ss, for write hold at ff on the macro inputs. Each of its seven entries in `constraints/skew_schedule.tcl` names its pins, offset, path and reason. The clock hook gives each scheduled pin a clock buffer of its own fed from the earliest nearby branch, pads it to its offset on placement estimates and then again on global routes, and `scripts/clock_report.tcl` measures each pin on the routed database. With it, the worst functional hold at ss no longer ends at a macro input (+0.481 ns against R20's +0.340 ns at `u_window/u_table/u_macro/din0[10]`). Two earlier builds of it were set aside: R19 (one buffer for both pins of a macro: 0.67 ns of pin slew) and R21 (feeds beside the branch buffers: idle power 15.1% and two pins 0.28 and 0.30 ns off their listing); `runs/r21_skew_schedule.rst` and `runs/r22_release_build.rst` have the figures.
 
