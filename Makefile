@@ -51,12 +51,15 @@ sram-wrappers-check:
 	    cat $(SRAM_WRAPPERS_BUILD)/sim.log; test "$$(tail -n 1 $(SRAM_WRAPPERS_BUILD)/sim.log)" = "BENCH PASS"
 
 # SIGN-OFF
+# Runs before the ECO stage read an empty clock pad list.
+SIGNOFF_NO_ECO = -D clock_pads=signoff/no_clock_pads.toml
+
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_NO_ECO) --only lock,design,bench,coverage,mutants -j 8
 
 # The placed database's constraints and taps, in every mode and corner.
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_NO_ECO) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
 ci: model-check cases-check sram-wrappers-check signoff-function place check-floorplan check-chains early
 

@@ -500,5 +500,40 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/e
 if {![design_is_routed -verbose]} {
     utl::error FLW 951 "The ECO left unrouted nets."
 }
+# CLOCK PAD RECORD
+# Sign-off holds the clock tree frozen except for the cells named here: each clock pad and the gate or group
+# that it drives. Each name is written as it stands and without escapes, each with the other hierarchy divider
+# too, and each of those again with brackets escaped, since the list takes patterns.
+set pad_names {}
+foreach inst [$block getInsts] {
+    if {![string match eco_clock_pad* [$inst getName]]} {
+        continue
+    }
+    lappend pad_names [$inst getName]
+    foreach load [[[$inst findITerm X] getNet] getITerms] {
+        if {[$load getIoType] eq "INPUT"} {
+            lappend pad_names [[$load getInst] getName]
+        }
+    }
+}
+set pad_file [open $::env(RESULTS_DIR)/clock_pads.toml w]
+puts $pad_file "# Written by the ECO stage (flow/eco.tcl): the clock skew pads and the gates and groups they drive."
+puts $pad_file "\[frozen\]"
+puts $pad_file "except = \["
+foreach name [lsort -unique $pad_names] {
+    set forms {}
+    foreach plain [list $name [string map {\\ {}} $name]] {
+        foreach divided [list $plain [string map {/ . . /} $plain]] {
+            lappend forms $divided [string map {\[ {[[]}} $divided]
+        }
+    }
+    foreach form [lsort -unique $forms] {
+        puts $pad_file "    \"[string map {\\ \\\\ \" \\\"} $form]\","
+    }
+}
+puts $pad_file "\]"
+close $pad_file
+utl::report "Clock pad record: [llength [lsearch -all -glob $pad_names eco_clock_pad*]] pads, [llength $pad_names] names"
+
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -45,11 +45,12 @@ module host_axi (
     localparam logic [1:0]  OKAY = 2'b00;
     localparam logic [1:0]  SLVERR = 2'b10;
 
-    typedef enum logic [1:0] {
-        IDLE    = 2'd0,
-        ACCEPT  = 2'd1,
-        WAIT    = 2'd2,
-        RESPOND = 2'd3
+    typedef enum logic [2:0] {
+        IDLE      = 3'd0,
+        HANDSHAKE = 3'd1,
+        ACCEPT    = 3'd2,
+        WAIT      = 3'd3,
+        RESPOND   = 3'd4
     } slave_state_t;
 
     slave_state_t state;
@@ -94,6 +95,16 @@ module host_axi (
     assign read_waiting  = arvalid_q;
     assign take_write    = (state == IDLE) && write_waiting && (!read_waiting || last_read);
     assign take_read     = (state == IDLE) && read_waiting && !take_write;
+
+    // HANDSHAKE CHECK
+    // An access acts one cycle after its READY, and only if the VALIDs caught at that edge were
+    // still high. A master drops VALID without a handshake only for its reset, which reaches the
+    // slave through the synchronizer cycles later.
+    logic accepted;
+    logic withdrawn;
+
+    assign accepted  = (state == ACCEPT) && (req_write ? (awvalid_q && wvalid_q) : arvalid_q);
+    assign withdrawn = (state == ACCEPT) && !accepted;
 
     // ACCESS REGISTERS
     // They also hold the bridge request until the next access.
@@ -147,7 +158,7 @@ module host_axi (
     logic seed_write;
     logic seed_clk;
 
-    assign local_write  = (state == ACCEPT) && req_write && strobe_ok && is_config;
+    assign local_write  = accepted && req_write && strobe_ok && is_config;
     assign config_write = local_write && (req_addr[2:0] <= 3'd4);
     assign seed_write   = local_write && (req_addr[2:0] >= 3'd5);
 
@@ -215,7 +226,7 @@ module host_axi (
     logic bridge_lost;
 
     assign bridge_open  = core_ready && bridge_reset_n && (req_toggle == ack_toggle);
-    assign bridge_issue = (state == ACCEPT) && core_access && bridge_open;
+    assign bridge_issue = accepted && core_access && bridge_open;
     assign bridge_lost  = !core_ready || !bridge_reset_n;
 
     always_ff @(posedge clk) begin
@@ -235,7 +246,7 @@ module host_axi (
         respond       = 1'b0;
         respond_error = 1'b1;
         respond_rdata = 32'd0;
-        if (state == ACCEPT) begin
+        if (accepted) begin
             if (local_access && (!req_write || strobe_ok)) begin
                 respond       = 1'b1;
                 respond_error = 1'b0;
@@ -272,12 +283,17 @@ module host_axi (
             case (state)
                 IDLE: begin
                     if (take_write || take_read) begin
-                        state     <= ACCEPT;
+                        state     <= HANDSHAKE;
                         last_read <= take_read;
                     end
                 end
+                HANDSHAKE: begin
+                    state <= ACCEPT;
+                end
                 ACCEPT, WAIT: begin
-                    if (respond) begin
+                    if (withdrawn) begin
+                        state <= IDLE;
+                    end else if (respond) begin
                         state        <= RESPOND;
                         s_axi_bvalid <= req_write;
                         s_axi_rvalid <= !req_write;

@@ -116,7 +116,9 @@ module host_core (
     logic [31:0] unit_rdata;
     logic [31:0] register_rdata;
 
-    assign fresh = core_ready && !waiting && (req_toggle != ack_toggle);
+    // A request seen in the cycle that the bridge reset is asserted is dropped, since its AXI half
+    // is being reset too.
+    assign fresh = bridge_reset_n && core_ready && !waiting && (req_toggle != ack_toggle);
 
     assign table_refused = fresh && !target[1] && !tables_free;
     assign register_done = fresh && (target == TARGET_REGISTER);

@@ -1,4 +1,4 @@
-include = "signoff/chitina_dcs.limits.toml"
+include = ["signoff/chitina_dcs.limits.toml", "$clock_pads"]
 design = "design.json"
 patience = 3
 related_clocks = [["core_clk", "axi_clk"]]
@@ -6,6 +6,7 @@ related_clocks = [["core_clk", "axi_clk"]]
 [vars]
 flow = "build/flow"                # the flow's WORK_HOME, FLOW_BUILD in flow/flow.mk
 variant = "eco"                    # the final database, written by the ECO stage from the base variant's
+clock_pads = "$flow/results/sky130hd/chitina_dcs/eco/clock_pads.toml"   # [frozen] except, written by the ECO stage
 
 [files]
 synth = "$flow/results/sky130hd/chitina_dcs/base/1_2_yosys.v"
@@ -14,13 +15,15 @@ gds = "$flow/results/sky130hd/chitina_dcs/$variant/6_final.gds"
 
 # ECO
 # The stage only resizes and buffers, pads early clock gates and groups, reroutes the nets it touched and adds
-# diodes. Its clock pads change the tree's cells and sinks by design, so the tree is held by the clock report
-# and the clocks check instead. Met5 and via4 carry only the power grid, since signal routing ends at met4.
+# diodes. Met5 and via4 carry only the power grid, since signal routing ends at met4.
 # With -D variant=base the routed database before the ECO is judged against itself here.
 [frozen]
 start = "$flow/results/sky130hd/chitina_dcs/base/6_final.odb"
-keep = ["ports", "logic", "pins", "pin_order", "outline"]
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["met5", "via4"]
+reason = """The clock tree may differ only where the ECO's clock skew step put a clkbuf_1 ahead of an early gate or
+group, which changes the pad and the gate or group it drives. The stage writes exactly those names to the except
+list in its clock_pads.toml, so any other change of the tree fails."""
 
 [timing]
 max_slew_ns = 1.5                # set_max_transition in both SDCs, the cells' Liberty limit
