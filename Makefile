@@ -12,6 +12,7 @@ CHECKS_LOGS = $(FLOW_WORK)/logs/sky130hd/chitina_dcs/base
 IDLE_POWER_SRAM_LIB = $(FLOW_VIEWS)/lib
 include scripts/checks.mk
 include scripts/integration.mk
+include tests/axi_reset/axi_reset.mk
 
 # REFERENCE MODEL
 model-check:
@@ -61,7 +62,7 @@ signoff-function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_NO_ECO) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early
 
-ci: model-check cases-check sram-wrappers-check signoff-function place check-floorplan check-chains early
+ci: model-check cases-check sram-wrappers-check axi-reset-check signoff-function place check-floorplan check-chains early
 
 # SCAN CHAINS
 CHECK_CHAINS_ODB ?= $(FLOW_RESULTS)/3_place.odb
