@@ -153,9 +153,9 @@ synchronizer                        pin          clock        clears
 Each half of the bridge is reset while either reset is asserted. A reset of one domain alone does the following.
 
 * core_rst_n alone clears acquisition, the pipeline, the fit sums, the prediction, core status and the counters. The AXI slave keeps answering. Configuration registers complete with OKAY, and every access to a table, the spectrum or a core status register completes with SLVERR. A bridge request in flight gets SLVERR, and a table write that the core half had already performed stays in the table.
-* axi_rst_n alone holds the AXI slave with every READY and VALID low and returns the configuration registers to their reset values. ``RUN`` then reads 0 in the core, so acquisition stops after the frame in progress. A pending bridge request is dropped in both halves.
+* axi_rst_n alone holds the AXI slave with every READY and VALID low and returns the configuration registers to their reset values. ``RUN`` then reads 0 in the core, so acquisition stops after the frame in progress. A write whose handshake completed just before axi_rst_n fell may still be performed, since the core half acts before its own synchronized reset takes hold. Any other pending bridge request is dropped in both halves.
 
-After core_rst_n is released, the slave answers SLVERR to core accesses until both bridge halves have left reset with equal request and acknowledge toggles. After axi_rst_n is released, an access offered in the first cycle waits with READY low for at most three axi_clk cycles and then completes normally.
+After core_rst_n is released, the slave answers SLVERR to core accesses until both bridge halves have left reset with equal request and acknowledge toggles. After axi_rst_n is released, an access offered in the first cycle waits with READY low for at most four axi_clk cycles and then completes normally.
 
 Scan
 ----

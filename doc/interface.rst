@@ -46,14 +46,14 @@ scan_out            out   8        scan_clk   chain outputs, 0 until the chains 
 AXI4-Lite slave
 ---------------
 
-The slave handles one access at a time. A write needs both its address and its data. AWREADY and WREADY rise together in the cycle in which both AWVALID and WVALID are high and the slave is free, and either may arrive first. A read is taken when ARVALID is high and the slave is free. When a read and a write are both waiting, the kind that was not served last goes first. The response stays valid until BREADY or RREADY. Address bits 1:0 are ignored.
+The slave handles one access at a time. A write needs both its address and its data. AWREADY and WREADY rise together in the cycle in which both AWVALID and WVALID are high and the slave is free, and either may arrive first. A read is taken when ARVALID is high and the slave is free. When a read and a write are both waiting, the kind that was not served last goes first. After a reset of the slave, the read goes first. An access takes effect in the cycle after its handshake. One whose VALID the master drops before the handshake, as a master may only for its own reset, is not performed and gets no response. The response stays valid until BREADY or RREADY. Address bits 1:0 are ignored.
 
-A write with WSTRB other than 4'b1111 is not performed and is answered with SLVERR. Writes to read-only words and accesses to unmapped addresses are answered with SLVERR, and a read then returns 0.
+A write with WSTRB other than 4'b1111 is not performed and is answered with SLVERR. Writes to read-only words and accesses to unmapped addresses are answered with SLVERR. Every read answered with SLVERR returns 0.
 
 Register map
 ------------
 
-Addresses are byte addresses of 32-bit words, and address bits 1 and 0 are ignored. The slave answers only OKAY and SLVERR. The configuration registers live in the AXI domain and always answer OKAY when the slave is out of reset. The core registers, tables and spectrum live in the core domain behind the bridge and answer SLVERR while the core is in reset. Out of reset, BRESP and RRESP read OKAY and RDATA is undefined until the first read response. From release 1.1 the read register behind each memory port is clocked only at the edge that ends a read of that port, and holds the word read until the next one (see the specification's clocking section); a read of a table, the spectrum or the accumulators returns its word in the same cycle of the access as before.
+Addresses are byte addresses of 32-bit words, and address bits 1 and 0 are ignored. The slave answers only OKAY and SLVERR. ID and CTRL to SEED_SPACING live in the AXI domain, and their accesses complete with OKAY during ``core_rst_n`` as at any other time. STATUS to PASS_COUNT, COMMAND included, the tables and the spectrum live in the core domain behind the bridge and answer SLVERR while the core is in reset. Bits outside a register's fields read as 0, and writes to them are ignored. Out of reset, BRESP and RRESP read OKAY and RDATA is undefined until the first read response. From release 1.1 the read register behind each memory port is clocked only at the edge that ends a read of that port, and holds the word read until the next one (see the specification's clocking section); a read of a table, the spectrum or the accumulators returns its word in the same cycle of the access as before.
 
 ============ ================= ====== ========== ===============================================================
 address      name              access reset      function
@@ -73,7 +73,7 @@ address      name              access reset      function
 0x0054       DROP_COUNT        R      0          frame slots broken off since run start, 16 bits, wraps
 0x0058       SINGULAR_COUNT    R      0          frames without a fit since run start, 16 bits, wraps
 0x005C       PASS_COUNT        R      0          accumulate passes since reset, 16 bits, wraps
-0x0400       WINDOW[0..255]    RW                window table, coefficient in bits 15:0
+0x0400       WINDOW[0..255]    RW                window table, coefficient in bits 15:0, bits 31:16 stored and read back, and not used
 0x0800       TWIDDLE[0..255]   RW                twiddle table, words 0 to 127 used
 0x1000       ACCUM_I[0..255]   R                 I accumulators
 0x1400       ACCUM_Q[0..255]   R                 Q accumulators
@@ -95,7 +95,7 @@ bit   name             access function
 Fit port
 --------
 
-``fit_valid`` is high for one core_clk cycle for each frame that gives a fit. ``fit_offset`` and ``fit_spacing`` change only in that cycle and hold until the next fit. A servo may therefore sample them at any time. Both words are modulo one turn, so a servo that tracks the offset through many turns counts the wraps itself.
+``fit_valid`` is high for one core_clk cycle for each frame that gives a fit. ``fit_offset`` and ``fit_spacing`` change only in that cycle and hold until the next fit, and return to 0, without a pulse, while ``core_rst_n`` is asserted. A servo may therefore sample them at any time. Both words are modulo one turn, so a servo that tracks the offset through many turns counts the wraps itself.
 
 Sample port
 -----------
@@ -124,6 +124,7 @@ mark during a zero slot                                           ignored, the n
 read and write waiting in the same cycle                          the kind that was not served last goes first
 W1C and a new event on the same STATUS bit in one cycle           the bit stays set
 core_rst_n asserted with a bridge request in flight               the host gets SLVERR. A request not yet executed is dropped. A table write that the core half had already performed stays in the table
-axi_rst_n asserted with a bridge request in flight                the request is dropped in both halves, and the first access after reset gets its own response
+axi_rst_n asserted after READY, VALID dropped before handshake    the access is not performed and gets no response
+axi_rst_n asserted with a bridge request in flight                the request is dropped in both halves, and the first access after reset gets its own response. A write whose handshake completed just before axi_rst_n fell may still be performed
 access in the first cycle after a reset ends                      waits with READY low until the slave leaves reset, then completes normally
 ================================================================= =================================================================================================

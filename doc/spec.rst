@@ -42,11 +42,11 @@ Two more synchronizers serve the bridge between the domains. ``axi_rst_n`` is sy
 reset               effect while asserted
 =================== =========================================================================================
 core_rst_n alone    Acquisition, the pipeline, the fit sums, the prediction, core status and counters are cleared. The AXI slave keeps answering. Accesses to the configuration registers complete with OKAY. Every access to a table, the spectrum or a core status register completes with SLVERR.
-axi_rst_n alone     The AXI slave is held with every READY and VALID low. The configuration registers return to their reset values, so ``RUN`` reads 0 in the core and acquisition stops after the frame in progress. Any bridge request still pending is dropped in both halves.
+axi_rst_n alone     The AXI slave is held with every READY and VALID low. The configuration registers return to their reset values, so ``RUN`` reads 0 in the core and acquisition stops after the frame in progress. A write whose handshake completed just before ``axi_rst_n`` fell may still be performed, since the core half acts before its own synchronized reset takes hold. Any other bridge request still pending is dropped in both halves.
 both                Everything above.
 =================== =========================================================================================
 
-Each reset must stay asserted for at least 8 axi_clk cycles (16 core_clk cycles). This covers two stages of synchronization in the slower domain, one cycle to clear, and margin. After ``core_rst_n`` is released, the AXI slave answers SLVERR to core accesses until both bridge halves have left reset with equal request and acknowledge toggles. After ``axi_rst_n`` is released, the slave accepts its first transfer as soon as its own synchronized reset ends, so an access offered in the first cycle after release waits with READY low for at most three axi_clk cycles and then completes normally.
+Each reset must stay asserted for at least 8 axi_clk cycles (16 core_clk cycles). This covers two stages of synchronization in the slower domain, one cycle to clear, and margin. After ``core_rst_n`` is released, the AXI slave answers SLVERR to core accesses until both bridge halves have left reset with equal request and acknowledge toggles. After ``axi_rst_n`` is released, the slave accepts its first transfer as soon as its own synchronized reset ends, so an access offered in the first cycle after release waits with READY low for at most four axi_clk cycles and then completes normally.
 
 Acquisition
 -----------
@@ -62,13 +62,13 @@ The FFT consumes its input in slots of 512 consecutive cycles. A slot holds eith
 
 Acquisition is controlled by ``RUN`` in three states.
 
-=========== ============================================================= ===================================================
+=========== ============================================================= ===========================================================================================================
 state       meaning                                                       leaves
-=========== ============================================================= ===================================================
+=========== ============================================================= ===========================================================================================================
 STOPPED     no frame slot starts                                          to DRAINING when ``RUN`` is 1
-DRAINING    waits for the pipeline of an earlier acquisition to drain     to ACQUIRE when drained, with the run start actions
+DRAINING    waits for the pipeline of an earlier acquisition to drain     to ACQUIRE when drained, with the run start actions, or to STOPPED when ``RUN`` is 0, without the run start actions
 ACQUIRE     frame slots start at marks                                    to STOPPED when ``RUN`` is 0
-=========== ============================================================= ===================================================
+=========== ============================================================= ===========================================================================================================
 
 The pipeline is drained when the FFT is stopped and no line, fit or accumulate pass is pending in any unit. The run start actions happen in the cycle that enters ACQUIRE: the fit sums are cleared, the prediction is loaded from ``SEED_OFFSET`` and ``SEED_SPACING``, the frame counters are cleared, and the next mark can start a frame. Clearing ``RUN`` never breaks the frame slot in progress. Setting ``RUN`` again before the drain only moves STOPPED to DRAINING, so a late fit of the old acquisition can never overwrite the new seed.
 
@@ -123,7 +123,7 @@ and the product of ``(a, b)`` with ``W512^e = c - j s`` is ``(sat(rnd(a c + b s,
 
 After stage 9, ``x[p]`` is output position ``p``. Stage 1 feeds back through ``u_fft/u_delay256`` and stage 2 through ``u_fft/u_delay128`` (128 words used). Stages 3 to 9 feed back through flop chains of 64, 32, 16, 8, 4, 2 and 1 words. Each delay is exactly its depth, although a macro read takes two cycles from the address register to the read register and the butterfly returns from the read register to the write port in one cycle. Each delay macro therefore reads word ``(a + 2) mod D`` on port 1 while it writes word ``a`` on port 0, and the two ports never address one word in one cycle.
 
-``FFT_SCALE`` resets to ``0x1FF``, one halving in each stage. It saturates only at the extreme codes, where a halved difference reaches ``2^(W-1)`` or a component of exactly ``-2^(W-1)`` meets a -j rotation. A halving per stage keeps the full 512-fold growth of a tone inside W bits, but it leaves a one-sample burst of 8191 codes only 16 LSB high in every line. For burst interferograms software should clear the bits of the stages that do not need them. A burst whose windowed samples sum in magnitude to less than ``2^(W-1)`` never saturates with ``FFT_SCALE = 0``, and a line then keeps the burst's full height. ``FFT_OVERFLOW`` tells software that a setting was too bold.
+``FFT_SCALE`` resets to ``0x1FF``, one halving in each stage. It saturates only at the extreme codes, where a halved difference reaches ``2^(W-1)`` or a component of exactly ``-2^(W-1)`` meets a -j rotation. A halving per stage keeps the full 512-fold growth of a tone inside W bits, but it leaves a one-sample burst of 8191 codes only 16 LSB high in every line. For burst interferograms software should clear the bits of the stages that do not need them. A burst whose windowed samples sum in magnitude to less than ``2^(W-1) - 2^(W-5)`` never saturates with ``FFT_SCALE = 0``, and a line then keeps the burst's full height. The margin covers the rounding of the rotations to 14 bits, which keeps every component within 179 LSB of the exact transform at W = 13 and 351 LSB at W = 16, so a sum of exactly ``2^(W-1) - 1`` can still saturate. ``FFT_OVERFLOW`` tells software that a setting was too bold.
 
 Line phase
 ----------
@@ -150,9 +150,9 @@ Each phase is unwrapped against the prediction, the offset ``o`` and spacing ``s
 * ``d = (phi - p16) mod 2^16``, read as signed 16 bits
 * ``phi_u = p16 + d`` (25-bit signed)
 
-The line unit latches ``o``, ``s`` and the fit unit's turn counters when line 0 of a frame reaches the unwrap stage, and uses them for the whole frame. Because a slot lasts 512 cycles and a fit leaves about 683 cycles after its frame's last sample, the frame in slot i is always unwrapped against the latest fit from a slot no later than i - 2, or against the seed if there is none since the run start. A frame that follows another directly therefore uses the fit of the frame before that one.
+The line unit latches ``o``, ``s`` and the fit unit's turn counters when line 0 of a frame reaches the unwrap stage, and uses them for the whole frame. Because a slot lasts 512 cycles and a fit leaves 637 cycles after its frame's last sample, the frame in slot i is always unwrapped against the latest fit from a slot no later than i - 2, or against the seed if there is none since the run start. A frame that follows another directly therefore uses the fit of the frame before that one.
 
-Capture range. A frame is unwrapped correctly when ``|(o_true - o) + (s_true - s) k| < 1/2`` turn on every weighted line. With a zero seed this holds only for a spacing error below ``1/(2 * 255)`` turn per line, a burst within one sample of the frame mark. Software that knows roughly where the burst lies should seed the spacing with its delay from the mark in samples divided by 512, and the offset with its expected phase.
+Capture range. A frame is unwrapped correctly when ``|(o_true - o) + (s_true - s) k| < 1/2`` turn on every weighted line. With a zero seed this holds only for a spacing error below ``1/(2 * 255)`` turn per line, a burst within one sample of the frame mark. Software that knows roughly where the burst lies should seed the spacing with minus its delay from the mark in samples divided by 512, and the offset with its expected phase.
 
 Fit
 ---
@@ -185,9 +185,9 @@ After each fit, one accumulate pass reads that frame's 256 lines in line order a
 
 The I and Q accumulators (``u_rotacc/u_accum_i`` and ``u_accum_q``) hold 256 signed 32-bit words. A pass sets ``acc[k] = sat(acc[k] + I, 32)`` (and likewise for Q) by read, add and write. The first pass after a clear request writes ``I`` and ``Q`` in place of the sums.
 
-``HOLD`` and the clear request are sampled at the start of each pass, the cycle in which it would read line 0. With ``HOLD`` at 1 the pass is skipped entirely, so software reads a consistent spectrum. A clear request is consumed by the first pass that is not skipped. Neither ever splits a pass. ``PASS_COUNT`` counts the passes that ran.
+``HOLD`` and the clear request are sampled at the start of each pass, the cycle in which it would read line 0. With ``HOLD`` at 1 the pass is skipped entirely, so software reads a consistent spectrum. A clear request is consumed by the first pass that is not skipped. Neither ever splits a pass. ``PASS_COUNT`` counts the passes that ran and steps at the start of each. A pass already under way when ``HOLD`` is set completes. A pass ends within 280 core_clk cycles of its start, so a spectrum read from 300 core_clk cycles after the response to the write that set ``HOLD`` is consistent.
 
-The pass of frame n runs from its fit, about L(n) + 684, for about 280 cycles. Frame n + 2 writes the same half of the bin buffer from about L(n) + 1073, so the two never meet. Host reads of the accumulators and the bin buffer use port 1 in the cycles that a pass leaves free, and wait while a port 0 write to the same word is pending in the next three cycles, so a host read always returns the value after every write issued before it.
+The pass of frame n starts with its fit at L(n) + 637 and writes its last accumulator word about 278 cycles later. Frame n + 2 writes line 0 of the same half of the bin buffer at about L(n) + 1053, so the two never meet. Host reads of the accumulators and the bin buffer use port 1 in the cycles that a pass leaves free, and wait while a port 0 write to the same word is pending in the next three cycles, so a host read always returns the value after every write issued before it.
 
 Host interface
 --------------
