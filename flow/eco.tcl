@@ -502,11 +502,11 @@ if {![design_is_routed -verbose]} {
 }
 # CLOCK PAD RECORD
 # Sign-off holds the clock tree frozen except for the cells named here: each clock pad and the gate or group
-# that it drives. Each name is written as it stands and without escapes, each with the other hierarchy divider
-# too, and each of those again with brackets escaped, since the list takes patterns.
+# that it drives. Pads sit in the hierarchy of their load, so they are found by the last part of the name.
+set pad_pattern {(^|/)eco_clock_pad[0-9]*$}
 set pad_names {}
 foreach inst [$block getInsts] {
-    if {![string match eco_clock_pad* [$inst getName]]} {
+    if {![regexp $pad_pattern [$inst getName]]} {
         continue
     }
     lappend pad_names [$inst getName]
@@ -521,19 +521,11 @@ puts $pad_file "# Written by the ECO stage (flow/eco.tcl): the clock skew pads a
 puts $pad_file "\[frozen\]"
 puts $pad_file "except = \["
 foreach name [lsort -unique $pad_names] {
-    set forms {}
-    foreach plain [list $name [string map {\\ {}} $name]] {
-        foreach divided [list $plain [string map {/ . . /} $plain]] {
-            lappend forms $divided [string map {\[ {[[]}} $divided]
-        }
-    }
-    foreach form [lsort -unique $forms] {
-        puts $pad_file "    \"[string map {\\ \\\\ \" \\\"} $form]\","
-    }
+    puts $pad_file "    \"[string map {\\ \\\\ \" \\\"} $name]\","
 }
 puts $pad_file "\]"
 close $pad_file
-utl::report "Clock pad record: [llength [lsearch -all -glob $pad_names eco_clock_pad*]] pads, [llength $pad_names] names"
+utl::report "Clock pad record: [llength [lsearch -all -regexp $pad_names $pad_pattern]] pads, [llength $pad_names] names"
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
