@@ -81,11 +81,14 @@ set_output_delay {*}$core_outside -max 6.0 $chain_outputs
 set_output_delay {*}$core_outside -min 0.0 $chain_outputs
 
 # RESETS
-# Each reset starts from its own domain's edge, and the bound below replaces the cycle.
+# Each reset starts from its own domain's edge.
 set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
 set_input_delay -clock axi_clk 0.0 [get_ports axi_rst_n]
 set reset_ports [get_ports {core_rst_n axi_rst_n}]
-# The resets are asynchronous and enter only the first stage of their synchronizers, so the wire is bounded by half a core_clk period.
-set_max_delay -ignore_clock_latency -from $reset_ports 6.0
+set reset_first_stages [get_pins -of_objects [get_cells -hierarchical *stage1_n*] -filter "direction == input && lib_pin_name == D"]
+# The resets are asynchronous, so the wire into the first synchronizer stages is bounded by half a core_clk period
+# in place of the cycle. Paths through a synchronizer's scan bypass mux keep the cycle, since the timer keeps the
+# mux's bypass arc with scan_mode at 0.
+set_max_delay -ignore_clock_latency -from $reset_ports -to $reset_first_stages 6.0
 # The second synchronizer stage absorbs any hold miss of the asynchronous reset at the first stage.
 set_false_path -hold -from $reset_ports
