@@ -2,9 +2,11 @@
 
 Chitina-DCS is the dual-comb spectral-line tracking engine of a gas-analyzer SoC. It windows each 512-sample interferogram frame, transforms it with a 512-point radix-2^3 delay-feedback FFT, measures the magnitude and phase of 256 lines with a pipelined CORDIC, fits a magnitude-weighted phase ramp with forgetting, sends offset and spacing to the comb servo every frame, and accumulates the counter-rotated lines into 32-bit I/Q spectra that software reads over AXI4-Lite. It is one flat sky130hd block, `chitina_dcs`, with seven SRAM macros, three clocks (core_clk 83.33 MHz, axi_clk, scan_clk) and two modes (func, shift).
 
-**Release 1.1** is the design of commit cde2aca, built by run R25 (below). It is signed off: SIGNOFF PASS from `make signoff` of a clean checkout, SIGNOFF PASS from `signoff run --release` on that run's results with the locked limits and the record compared, and every own check within its target on the same database. It recovers clock power: the clock network takes 20.69 mW on the sign-off workload (goal 21.0 mW; 24.10 mW in release 1.0) and idle standard-cell power is 12.7% of full load (release target 13%, requirement 15%; 14.7% in release 1.0), with every target of release 1.0 held. Head builds it.
+**Head** carries the AXI handshake repair: the slave acts on an access only when the handshake took place, so a write or read that a master withdraws for its reset before the handshake edge is no longer performed or answered. Its layout is not signed off yet. Run R28, a `make signoff` of a clean checkout of commit 9fce40f, was started and had not finished when this README was written. R27, the repair's first full layout, passed every sign-off check with head's configuration except the comparison with the last committed record (section "AXI handshake repair" below). No release is declared on head.
 
-**Release 1.0** is commit 9425343, built by run R22, signed off the same way (`runs/r22_release_build.rst`).
+**Release 1.1** was declared on commit cde2aca, built by run R25, but its SIGNOFF PASS came from the configuration of the next commit, ff25df5, which left the clock tree out of sign-off's ECO comparison. With cde2aca's own configuration that comparison fails on the ECO stage's 10 clock pads and the gates and groups they drive (20 changes, seen on the trial E1). Release 1.1 is therefore not signed off under the rule that a release is a commit whose clean `make signoff` passes with its own configuration. R25's figures below are measurements of that build. Its RTL also performs a write withdrawn by `axi_rst_n` before its handshake.
+
+**Release 1.0** is commit 9425343, built by run R22, signed off from a clean checkout with its own configuration (`runs/r22_release_build.rst`).
 
 ![Routed layout, cells coloured by unit: window orange-yellow, FFT light blue, line phase green, fit orange, rotate-accumulate pink, host yellow, macros dark grey](doc/layout_routed.png)
 
@@ -12,10 +14,12 @@ The picture is run R25's final database (after routing, fill and the ECO stage) 
 
 ## Targets and results
 
-Every figure below is from R25, a single `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8` in a fresh clone of commit cde2aca with an empty build folder, 3 h 07 min (record `runs/r25_skew_eco.rst`). The clone was fast-forwarded to commit ff25df5 during the ECO stage, before sign-off began; no file that the flow reads differs between the two. Figures marked extracted come from the ECO stage's routed database with its extracted parasitics.
+Every figure below is from R25, a single `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8` in a fresh clone of commit cde2aca with an empty build folder, 3 h 07 min (record `runs/r25_skew_eco.rst`). The clone was fast-forwarded to commit ff25df5 during the ECO stage, before sign-off began, so its sign-off ran with ff25df5's configuration. Figures marked extracted come from the ECO stage's routed database with its extracted parasitics. The two size rows are misses of the requirements.
 
 | target (specification) | limit | measured in R25 | measured by |
 |---|---|---|---|
+| size | about 38,000 cells (requirements) | **miss**: 70,077 cells after synthesis, 84% over. The units carry parallel-prefix adders, an adder pair for each CORDIC iteration and two dividers to meet the 12 ns stage at ss (specification, section "Size") | signoff size (synth_cells) |
+| FFT internal word width | 14 bits planned, 13 to 16 accepted (requirements) | **miss of the plan**: 13 bits, the accepted width nearest the planned size, which is still missed (72,631 cells at 14 bits) | FFT_WIDTH in `flow/flow.mk` |
 | sustained cycles per fit | 512 | 512 | signoff bench |
 | last sample to fit | 700 cycles | 637 | signoff bench |
 | bench runs against the model | all pass | 16 of 16 items | signoff bench |
@@ -25,7 +29,7 @@ Every figure below is from R25, a single `make signoff FLOW_THREADS=8 SIGNOFF_TH
 | equivalence, structure, crossings | pass | pass | signoff logic |
 | final netlist against the RTL (rtl) | pass | pass, 7 of 7 (244 of 31,671 points rest on random cycles) | signoff rtl |
 | every bench run on the synthesized and final netlists | pass | 22 of 22 | signoff gatesim |
-| unchanged by the ECO: ports, logic, pins, pin order, outline, met5 and via4 | no change | 7 of 7 unchanged | signoff frozen |
+| unchanged by the ECO: ports, logic, pins, pin order, outline, met5 and via4 | no change | 7 of 7 unchanged, with the clock tree left out of the comparison (ff25df5's configuration) | signoff frozen |
 | clock network power, sign-off workload | 21.0 mW (goal) | 20.692 mW | signoff goals |
 | idle standard-cell power | 13% of full load (release target; 15% required) | 12.7% (idle 12.166 mW, full load 95.804 mW at tt) | idle_power.py |
 | insertion delay at ss, extracted | 3.5 ns | 3.420 ns | clock_report.tcl |
@@ -50,7 +54,7 @@ The worst setup and hold paths of each mode and corner are in `runs/r25_worst_pa
 
 ## Release 1.1
 
-Release 1.1 asks for at most 21.0 mW of clock network power on the sign-off workload (a goal in the locked limits) and idle standard-cell power at most 13% of full load, with every 1.0 target held. `runs/r24_clock_power.rst` has the split of R22's power by clock cell class, the resizing and tree-stage trials and the first build, and `runs/r25_skew_eco.rst` the skew fix and the release build. The read registers behind each SRAM are gated by a registered copy of the port's select, the ungated groups and the schedule feeds are sized to their loads, the tree buffers below gates that arrive 0.2 ns early and branches 0.25 ns early take clkbuf_8, pads are clkbuf_1, and a schedule feed may start from a gate's net or from up to 800 um away. R23 stopped in the tree stage on the window table's clk0 (FLW-0943). R24 met both power targets and missed the skew by 6 ps, since the branch wires of three regions routed up to 0.19 ns faster than their placement estimates. The ECO stage now reads the extracted arrivals and puts a clkbuf_1 ahead of each gate or group whose earliest flop is more than 0.55 ns ahead of the latest (10 in R25), and sign-off's ECO comparison no longer holds the clock tree frozen. The flow places the pins from the logic, so most signal pins moved from release 1.0's positions, each bus on its side and layer as before; `doc/integration.rst` gives release 1.1's.
+Release 1.1 asks for at most 21.0 mW of clock network power on the sign-off workload (a goal in the locked limits) and idle standard-cell power at most 13% of full load, with every 1.0 target held. `runs/r24_clock_power.rst` has the split of R22's power by clock cell class, the resizing and tree-stage trials and the first build, and `runs/r25_skew_eco.rst` the skew fix and the release build. The read registers behind each SRAM are gated by a registered copy of the port's select, the ungated groups and the schedule feeds are sized to their loads, the tree buffers below gates that arrive 0.2 ns early and branches 0.25 ns early take clkbuf_8, pads are clkbuf_1, and a schedule feed may start from a gate's net or from up to 800 um away. R23 stopped in the tree stage on the window table's clk0 (FLW-0943). R24 met both power targets and missed the skew by 6 ps, since the branch wires of three regions routed up to 0.19 ns faster than their placement estimates. The ECO stage now reads the extracted arrivals and puts a clkbuf_1 ahead of each gate or group whose earliest flop is more than 0.55 ns ahead of the latest (10 in R25). R25 was signed off with the clock tree left out of the ECO comparison, which is why release 1.1 does not count as signed off (above). The flow places the pins from the logic, so most signal pins moved from release 1.0's positions, each bus on its side and layer as before; `doc/integration.rst` gives release 1.1's.
 
 | target | limit | R22 (release 1.0) | R24 (commit b078f56) | R25 (release 1.1) | measured by |
 |---|---|---|---|---|---|
@@ -64,18 +68,33 @@ Release 1.1 asks for at most 21.0 mW of clock network power on the sign-off work
 | sign-off power in all, sign-off workload | none | 116.11 mW | 111.84 mW | 111.92 mW | signoff power |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | signoff |
 
+## AXI handshake repair
+
+The slave used to take an access from the VALIDs caught one edge before READY rose, and wrote a configuration register or toggled the bridge request at the handshake edge without seeing the handshake. A master drops VALID without a handshake only for its reset, which reaches the slave two to three axi_clk cycles after the pin, so a COMMAND CLEAR, a table write or a STATUS W1C withdrawn by `axi_rst_n` between READY and the handshake edge was still performed. The slave now acts one axi_clk cycle after READY, and only when the VALIDs caught at the handshake edge are still high, and the core half of the bridge issues no request while its bridge reset is asserted (commit 62a2d12). Every access takes one axi_clk cycle longer. `make axi-reset-check` (`tests/axi_reset/`, part of `make ci`) withdraws each of those writes and two reads in both core_clk cycles between READY and the handshake edge: 15 of 15 trials pass on head's RTL, and 9 fail on the RTL before the repair.
+
+Sign-off's ECO comparison holds the clock tree frozen again. The ECO stage writes each clock pad and the gate or group it drives to `clock_pads.toml` beside its database, and sign-off's configuration takes that file as the `except` list of `[frozen]`, so any other change of the tree fails, and so does a listed name that matches no change. Checks that run before the ECO stage (`make ci`) read the empty list in `signoff/no_clock_pads.toml`.
+
+The layouts of the repair so far (record `runs/r27_axi_handshake.rst`):
+
+- R26 (commit 9018f00) was stopped at detailed routing. A trial on its tree-stage database showed that the pad record matched no pad, since each pad is named inside its load's hierarchy. On that trial the corrected record let the frozen check pass 9 of 9, and without it the check failed on the 4 clock tree changes.
+- R27 (commit 3c56812, then 1785dc2 from the ECO stage on, in the same clone) stopped first in the ECO stage with DPL-0033, a tie cell's padding met by a diode of the third antenna round. The ECO stage now drops that padding after its routes are complete. On the second pass the ECO ended at -0.246 ns of setup at ss. The reset ports were bounded at 6.0 ns to every endpoint, and the timer times core_rst_n through u_core_reset's scan bypass mux even with scan_mode at 0, into the new bridge reset gate and on to the twiddle table's address registers. The functional SDC now bounds the reset ports only into the synchronizers' first stages (commit 9fce40f).
+- `signoff run` with head's configuration on R27's final database (not a release run, since R27's flow ran with the earlier SDC): 30 of 31 checks pass. The frozen check passes 9 of 9 with 66 names listed (33 pads). Setup is +0.358 ns, hold +0.080 ns, clock power 20.925 mW against the 21.0 mW goal, and synthesis gives 69,993 cells. The record check fails only on `excepted_endpoints` (8 against R25's recorded 16), which the new reset bound changes. The own checks were not run on R27. In the ECO stage's log the ordinary flops arrive 2.919 to 3.481 ns at ss, extracted (skew 0.562 ns against 0.6 ns), and the latest was already at 3.476 ns before the pads, 0.024 ns inside the 3.5 ns insertion limit.
+- R28 is `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8` in a fresh clone of commit 9fce40f with an empty build folder. It was still running when this README was written.
+
 ## State
 
-Release 1.1 is declared on R25 (commit cde2aca). `make signoff` of a clean checkout gave SIGNOFF PASS at chitina_dcs, and every own check passed on the same database (clock report with the skew schedule, hold buffers, idle power, four-state, scan shift, floorplan and chains, SRAM input slew). `runs/signoff.csv` is its record (commit 307ab7e), and `signoff/pending` is empty. `signoff run signoff/chitina_dcs.toml --release -D flow=<R25's flow folder> -j 10`, run from this checkout at commit 307ab7e on R25's results, gave `SIGNOFF PASS chitina_dcs: 31 passed; not applicable: rebuilt, levels, faults`, with the locked limits and R25's record compared. Release 1.0's record and release check are those of R22 (commit 42c1758, `runs/r22_release_build.rst`).
+No release is signed off on head. R25 (commit cde2aca) gave SIGNOFF PASS from `make signoff` and from `signoff run --release` at commit 307ab7e (31 checks, lock and record compared), and every own check passed on its database, but both ran with the clock tree left out of the ECO comparison. `runs/signoff.csv` is still R25's record. `signoff/pending` is empty. Release 1.0's record and release check are those of R22 (commit 42c1758, `runs/r22_release_build.rst`).
 
-Closed: the specification (`doc/spec.rst`), the interface description (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model and its cases, the full-size RTL at FFT_WIDTH 13 (frozen at commit 41c027c, then changed only by assertions that wait for a first reset and by release 1.1's gated read registers), the self-checking testbench with coverage and mutants in CI, scan, the outline (2,754 x 1,836 um core, within the outline goal), the clock structure with clock power, idle power, insertion delay, skew and hold buffers within target, the skew schedule, and the ECO stage, which pads the gates and groups that the routed tree left early, buffers the nets that the routed wires and antenna diodes overload and routes clean (`runs/r18_eco_overloads.rst`, `runs/r25_skew_eco.rst`). The hand-off views are written from the ECO stage's database and read back, with SDCs that read without the sign-off tool and carry the skew schedule as comments. The integration notes (`doc/integration.rst`) give pins, clocks with insertion delay at each corner, the skew schedule, budgets, resets, scan, supplies and IR drop, all from R25.
+Closed: the specification (`doc/spec.rst`), the interface description (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model and its cases, the full-size RTL at FFT_WIDTH 13 (frozen at commit 41c027c, then changed only by assertions that wait for a first reset, by release 1.1's gated read registers and by the AXI handshake repair), the self-checking testbench with coverage and mutants in CI, scan, the outline (2,754 x 1,836 um core, within the outline goal), the clock structure with clock power, idle power, insertion delay, skew and hold buffers within target, the skew schedule, and the ECO stage, which pads the gates and groups that the routed tree left early, buffers the nets that the routed wires and antenna diodes overload and routes clean (`runs/r18_eco_overloads.rst`, `runs/r25_skew_eco.rst`). The hand-off views are written from the ECO stage's database and read back, with SDCs that read without the sign-off tool and carry the skew schedule as comments. The integration notes (`doc/integration.rst`) give pins, clocks with insertion delay at each corner, the skew schedule, budgets, resets, scan, supplies and IR drop, all from R25.
 
 The skew schedule (specification, section "Skew schedule") clocks both pins of every SRAM 0.40 ns ahead of the ordinary flops' mean at ss, for write hold at ff on the macro inputs. Each of its seven entries in `constraints/skew_schedule.tcl` names its pins, offset, path and reason. The clock hook gives each scheduled pin a clock buffer of its own fed from the earliest nearby branch, pads it to its offset on placement estimates and then again on global routes, and `scripts/clock_report.tcl` measures each pin on the routed database. With it, the worst functional hold at ss no longer ends at a macro input (+0.481 ns against R20's +0.340 ns at `u_window/u_table/u_macro/din0[10]`). Two earlier builds of it were set aside: R19 (one buffer for both pins of a macro: 0.67 ns of pin slew) and R21 (feeds beside the branch buffers: idle power 15.1% and two pins 0.28 and 0.30 ns off their listing); `runs/r21_skew_schedule.rst` and `runs/r22_release_build.rst` have the figures.
 
 Open:
 
+- The AXI handshake repair has no signed-off layout yet. R28, the clean `make signoff` of commit 9fce40f, had not finished. Its record, the README's figures and the integration notes are to follow from it.
+- The ECO stage's pad count rose from 10 in R25 to 33 in R27, and R27's latest ordinary flops arrived 0.024 ns inside the insertion limit. A layout whose latest flops route later than R27's would miss the limit, and the ECO's pads do not help the late side.
 - The tree stage balances on placement estimates, and on R24's placement its gates and groups moved by sd 0.073 ns (-0.22 to +0.23 ns) against the mean once routed, mostly on the branch wires. The ECO's pads take back the early side only; the latest flops (u_rotacc's sum bank, 3.420 ns) keep 0.08 ns to the insertion limit, and the estimate was not corrected at its source.
-- The ECO stage needed three antenna rounds in R25 (5, 2 and 2 nets), against one in R24, about 14 minutes more. The nets were not identified.
+- The ECO stage needed three antenna rounds in R25 (5, 2 and 2 nets) and in R27, against one in R24, about 14 minutes more each. The nets were not identified.
 - The control mutant at `sram_256x32.sv:31` (a chip select's reset value inverted) still survives the locked bench, which cannot see a macro selected through reset. The SRAM wrapper bench in `make ci` (`tests/sram_wrappers/`) catches it on both wrappers and both ports, and also catches the read registers' enables forced high. The write enable's reset value inverted survives that bench too, since the macro ignores it while deselected.
 
 The rest is open since release 1.0 (none of these is a target of the specification that R25 misses):
@@ -102,6 +121,7 @@ The test command, which CI runs through `.ci/run` (a rehearsal in a fresh clone 
 | `make model-check` | holds the reference model to floating-point references |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make cases-check` | fails if the committed cases differ from a fresh run of the generator |
+| `make axi-reset-check` | the AXI reset bench: writes and reads withdrawn by `axi_rst_n` between READY and the handshake edge are neither performed nor answered |
 | `make sram-wrappers-check` | the SRAM wrapper bench: chip selects high through reset and while idle, read latency, read registers holding the last word read |
 | `make place` | synthesis, floorplan and placement in ORFS with our hooks, then our placement check |
 | `make check-floorplan` | holds the placed database and the flow settings to the floorplan and scan targets |
