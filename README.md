@@ -112,7 +112,7 @@ The rest is open since release 1.0 (none of these is a target of the specificati
 
 Tools: the installed `signoff` command (the project's sign-off, required), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with slang, OpenROAD, Verilator and Icarus Verilog, Python 3 with NumPy, and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`.
 
-The test command, which CI runs through `.ci/run` (a rehearsal in a fresh clone of 307ab7e from a bare environment with an empty HOME passed in 13 minutes; later commits change only documents and records):
+The test command, which CI runs through `.ci/run` (a rehearsal in a fresh clone of f68d507 from a bare environment with an empty HOME passed in 12 minutes; later commits change only documents and records):
 
     make ci
 
