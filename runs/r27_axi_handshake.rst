@@ -87,7 +87,18 @@ frozen with the clock tree kept              fails (E1, 20 changes)   9 of 9
 R28
 ---
 
-R28 is ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8`` in a fresh clone of commit 9fce40f with an empty build folder, started while R27 wrote its hand-off views. It had not finished when this record was written.
+R28 is ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8`` in a fresh clone of commit 9fce40f with an empty build folder, started while R27 wrote its hand-off views. Its tree stage printed the same sink arrivals before balance as R27's (1.640 to 3.521 ns) and 372 sink pads against R27's 371. The new reset bound took the routed database's worst setup from -0.154 to +0.232 ns. Its ECO stage::
+
+    Round 1 clock skew before pads: ordinary flops 2.803 to 3.428 ns, skew 0.625 ns
+    Round 1: 13 clock pads
+    Round 1: 0 DRT violations after antenna round 2
+    Round 1 extracted slow: setup WNS 0.232 ns TNS 0.00 ns, hold WNS 0.432 ns TNS 0.00 ns
+    Round 1 extracted fast: setup WNS 4.550 ns TNS 0.00 ns, hold WNS 0.084 ns TNS 0.00 ns
+    Round 1 extracted: 0 slew and 0 capacitance violations
+    Round 1 extracted clock skew: ordinary flops 2.870 to 3.428 ns, skew 0.558 ns
+    Clock pad record: 13 pads, 26 names
+
+The tie cell padding check passed before the fill. The hand-off views, sign-off and the own checks had not run when this record was written.
 
 Not checked
 -----------
