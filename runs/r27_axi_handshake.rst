@@ -98,7 +98,7 @@ R28 is ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8`` in a fresh clone of com
     Round 1 extracted clock skew: ordinary flops 2.870 to 3.428 ns, skew 0.558 ns
     Clock pad record: 13 pads, 26 names
 
-The tie cell padding check passed before the fill. The hand-off views, sign-off and the own checks had not run when this record was written.
+The tie cell padding check passed before the fill. ``signoff run`` with head's configuration on R28's final database, started beside R28's hand-off views (``-j 6``, no ``--record``), gave ``SIGNOFF FAIL chitina_dcs (not signed off): 30 passed; failed: record``, the record failing only on ``excepted_endpoints: 8, recorded as 16``. Setup was +0.230 ns, hold +0.084 ns, clock power 20.877 mW, total power 110.42 mW, cell area 858,040 um2, and frozen passed 9 of 9 with the clock tree kept. R28's own sign-off step with ``--record``, the own checks and the integration figures had not finished when this record was written.
 
 Not checked
 -----------

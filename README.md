@@ -79,7 +79,7 @@ The layouts of the repair so far (record `runs/r27_axi_handshake.rst`):
 - R26 (commit 9018f00) was stopped at detailed routing. A trial on its tree-stage database showed that the pad record matched no pad, since each pad is named inside its load's hierarchy. On that trial the corrected record let the frozen check pass 9 of 9, and without it the check failed on the 4 clock tree changes.
 - R27 (commit 3c56812, then 1785dc2 from the ECO stage on, in the same clone) stopped first in the ECO stage with DPL-0033, a tie cell's padding met by a diode of the third antenna round. The ECO stage now drops that padding after its routes are complete. On the second pass the ECO ended at -0.246 ns of setup at ss. The reset ports were bounded at 6.0 ns to every endpoint, and the timer times core_rst_n through u_core_reset's scan bypass mux even with scan_mode at 0, into the new bridge reset gate and on to the twiddle table's address registers. The functional SDC now bounds the reset ports only into the synchronizers' first stages (commit 9fce40f).
 - `signoff run` with head's configuration on R27's final database (not a release run, since R27's flow ran with the earlier SDC): 30 of 31 checks pass. The frozen check passes 9 of 9 with 66 names listed (33 pads). Setup is +0.358 ns, hold +0.080 ns, clock power 20.925 mW against the 21.0 mW goal, and synthesis gives 69,993 cells. The record check fails only on `excepted_endpoints` (8 against R25's recorded 16), which the new reset bound changes. The own checks were not run on R27. In the ECO stage's log the ordinary flops arrive 2.919 to 3.481 ns at ss, extracted (skew 0.562 ns against 0.6 ns), and the latest was already at 3.476 ns before the pads, 0.024 ns inside the 3.5 ns insertion limit.
-- R28 is `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8` in a fresh clone of commit 9fce40f with an empty build folder. Its tree stage gave the same sink arrivals before balance as R27's. Its ECO stage ended with setup +0.232 ns at ss, hold +0.084 ns at ff and no slew or capacitance violation, extracted, after 13 clock pads and two antenna rounds, with the ordinary flops at 2.870 to 3.428 ns (skew 0.558 ns). The hand-off views, sign-off and the own checks had not run when this README was written.
+- R28 is `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8` in a fresh clone of commit 9fce40f with an empty build folder. Its tree stage gave the same sink arrivals before balance as R27's. Its ECO stage ended with setup +0.232 ns at ss, hold +0.084 ns at ff and no slew or capacitance violation, extracted, after 13 clock pads and two antenna rounds, with the ordinary flops at 2.870 to 3.428 ns (skew 0.558 ns). `signoff run` with head's configuration on R28's final database, run beside R28 while its make wrote the hand-off views (`-j 6`, without `--record`), passed 30 of 31 checks: setup +0.230 ns, hold +0.084 ns, clock power 20.877 mW (goal 21.0), frozen 9 of 9 with the clock tree kept (26 names for 13 pads). The record check failed only on `excepted_endpoints` (8 against R25's recorded 16). R28's own `make signoff` steps (sign-off with `--record`, own checks, integration figures) had not finished when this README was written, so R28 is not yet a release build.
 
 ## State
 
