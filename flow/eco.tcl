@@ -342,6 +342,84 @@ proc pad_skew {round} {
     return $pads
 }
 
+# SCHEDULED PINS
+# The clock hook pads each scheduled pin's group to its offset on global routes, and the routed wires then move
+# the pins by up to about 0.25 ns: in run R28 the accumulator Q table's clk1 came out 0.254 ns earlier than its
+# listing on the extracted parasitics, over the clock report's 0.25 ns. Each round therefore measures every
+# scheduled pin against the mean of the ordinary flops, as the clock report does, and a pin more than
+# schedule_goal earlier than its listing gets a clkbuf_1 ahead of its group's input, as the skew pads do, until
+# it is within the goal or has schedule_pad_limit pads of this stage. A pin later than its listing by more than
+# the goal is reported, since no pad makes it earlier.
+set schedule_goal 0.15
+set schedule_pad_limit 2
+set ::listed_offsets {}
+foreach entry $skew_schedule {
+    foreach pattern [dict get $entry pins] {
+        foreach pin [get_pins -quiet $pattern] {
+            dict set ::listed_offsets [get_full_name $pin] [dict get $entry offset_ns]
+        }
+    }
+}
+
+proc ordinary_mean {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        if {[string match sky130_sram_* [[[$pin instance] cell] name]] || [dict exists $::scheduled_pins [get_full_name $pin]]} {
+            continue
+        }
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [expr {$sum / $count}]
+}
+
+# Each scheduled pin's offset from the ordinary flops' mean less its listed offset, as {pin drift}.
+proc schedule_drifts {label} {
+    set mean [ordinary_mean]
+    set drifts {}
+    dict for {name listed} $::listed_offsets {
+        set offset [expr {[get_property [get_pins $name] arrival_max_rise] - $mean}]
+        set drift [expr {$offset - $listed}]
+        dict set drifts $name $drift
+        utl::report [format "%s: %s offset %+.3f ns, listed %+.3f, off by %+.3f" $label $name $offset $listed $drift]
+    }
+    return $drifts
+}
+
+proc pad_schedule {round} {
+    set pads 0
+    dict for {name drift} [schedule_drifts "Round $round schedule before pads"] {
+        if {$drift > $::schedule_goal} {
+            utl::warn FLW 969 [format "Skew schedule: %s is %.3f ns later than its listing, left as it is." $name $drift]
+            continue
+        }
+        set driver [[[sta::sta_to_db_pin [get_pins $name]] getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(core|axi)_group_} [[$driver getInst] getName]]} {
+            utl::error FLW 982 "Skew schedule: $name hangs from no group of its own."
+        }
+        set group [$driver getInst]
+        set location [lmap value [$group getLocation] {expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}}]
+        set mean [ordinary_mean]
+        set listed [dict get $::listed_offsets $name]
+        for {set count 0} {$drift < -$::schedule_goal && $count < $::schedule_pad_limit} {incr count} {
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 -load_pins [get_pins [[$group findITerm A] getName]] \
+                -location $location -buffer_name eco_clock_pad -net_name eco_clock_pad_clk
+            set before $drift
+            set drift [expr {[get_property [get_pins $name] arrival_max_rise] - $mean - $listed}]
+            utl::report [format "Round %d: clock pad ahead of %s for %s, off by %+.3f ns, now %+.3f (estimated)" \
+                $round [$group getName] $name $before $drift]
+            incr pads
+        }
+        if {$drift < -$::schedule_goal} {
+            utl::warn FLW 969 [format "Skew schedule: %s is still %.3f ns earlier than its listing after %d pads." \
+                $name [expr {-$drift}] $::schedule_pad_limit]
+        }
+    }
+    utl::report "Round $round: $pads schedule pads"
+    return $pads
+}
+
 proc timed {label command} {
     set start [clock seconds]
     uplevel 1 $command
@@ -393,6 +471,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
 
     # CLOCK SKEW
     pad_skew $round
+
+    # SCHEDULED PINS
+    pad_schedule $round
 
     # OVERLOADED NETS
     # The resizer buffers a net by its own wire estimate, which misses the diodes and detours of the routed
@@ -497,6 +578,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     timed "Round $round extraction" extract_corners
     report_figures "Round $round extracted"
     report_skew "Round $round extracted clock skew"
+    schedule_drifts "Round $round extracted schedule"
     if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && [dict size [overloaded_nets 0]] == 0} {
         break
     }
@@ -524,7 +606,7 @@ foreach inst [$block getInsts] {
     }
 }
 set pad_file [open $::env(RESULTS_DIR)/clock_pads.toml w]
-puts $pad_file "# Written by the ECO stage (flow/eco.tcl): the clock skew pads and the gates and groups they drive."
+puts $pad_file "# Written by the ECO stage (flow/eco.tcl): the clock skew and schedule pads and the gates and groups they drive."
 puts $pad_file "\[frozen\]"
 puts $pad_file "except = \["
 foreach name [lsort -unique $pad_names] {
