@@ -98,7 +98,20 @@ R28 is ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8`` in a fresh clone of com
     Round 1 extracted clock skew: ordinary flops 2.870 to 3.428 ns, skew 0.558 ns
     Clock pad record: 13 pads, 26 names
 
-The tie cell padding check passed before the fill. ``signoff run`` with head's configuration on R28's final database, started beside R28's hand-off views (``-j 6``, no ``--record``), gave ``SIGNOFF FAIL chitina_dcs (not signed off): 30 passed; failed: record``, the record failing only on ``excepted_endpoints: 8, recorded as 16``. Setup was +0.230 ns, hold +0.084 ns, clock power 20.877 mW, total power 110.42 mW, cell area 858,040 um2, and frozen passed 9 of 9 with the clock tree kept. R28's own sign-off step with ``--record``, the own checks and the integration figures had not finished when this record was written.
+The tie cell padding check passed before the fill. ``signoff run`` with head's configuration on R28's final database, started beside R28's hand-off views (``-j 6``, no ``--record``), gave ``SIGNOFF FAIL chitina_dcs (not signed off): 30 passed; failed: record``, the record failing only on ``excepted_endpoints: 8, recorded as 16``. Setup was +0.230 ns, hold +0.084 ns, clock power 20.877 mW, total power 110.42 mW, cell area 858,040 um2, and frozen passed 9 of 9 with the clock tree kept. R28's make was stopped with the session while its sign-off step ran. The same clone's ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8`` was then run again: make found every flow stage and the hand-off views up to date and ran only the sign-off step, the own checks and the integration figures. Sign-off with ``--record`` gave ``SIGNOFF PASS chitina_dcs: 29 passed; not applicable: lock, rebuilt, levels, faults, record`` in 1,585 s (setup +0.230 ns, hold +0.084 ns, 69,993 cells, power 110.42 mW). The own checks passed except the clock report, so the make failed::
+
+    clock_report: pass insertion 3.428 ns max over 10631 sinks at u_fit/u_divide_offset/u_result/q[30]$_DFF_P_/CLK (limit 3.50)
+    clock_report: pass skew 0.558 ns over 10617 ordinary flops, 2.870 to 3.428, mean 3.104 (limit 0.60)
+    clock_report: pass offset u_fft/u_delay128/u_macro/clk1 -0.566 ns, listed -0.400 in delay128, off by -0.166 (limits 1.50, 0.25)
+    clock_report: FAIL offset u_rotacc/u_accum_q/u_macro/clk1 -0.654 ns, listed -0.400 in accum_q, off by -0.254 (limits 1.50, 0.25)
+    macro_pin_slew: pass 401 driven SRAM inputs within 0.50 ns, worst u_fft/u_delay256/u_macro/din0[7] 0.334 ns
+    hold-share: PASS: 847 hold buffers, 8478.1 um2, 0.99% of 858042 um2 of standard cells (limit 8%)
+    idle-power: PASS: idle 11.963 mW, workload 97.852 mW, ratio 12.2% (release target 13%, requirement 15%)
+    four-state: PASS: 0 core_clk cycles with an unknown control output in 8696 checked after reset (limit 0)
+
+Floorplan, chains and scan shift passed too. R28 is therefore not a release build. The scheduled pins are padded to their listing by the clock hook on global routes, and routing moved this one 0.254 ns earlier, which the README's open list had named as a risk since R25 (0.205 ns there). The ECO stage now measures each scheduled pin on the extracted parasitics as the clock report does, and puts a clkbuf_1 ahead of the pin's own group where the pin is more than 0.15 ns earlier than its listing (commit 1b4edda). On R28's final database that pad took accum_q's clk1 from 0.254 to 0.117 ns off and delay128's clk1 from 0.166 to 0.037 ns off, on estimates for the pad's nets; no other pin was padded.
+
+R29, a clean clone of f98b0a1 (flow inputs as 9fce40f's), was started as a repeat of R28 and stopped at detailed routing once R28's clock report had failed. Its stage databases matched R28's by checksum through the tree stage. After global routing the checksums differed while the two logs matched line for line apart from run times; the cause was not looked up.
 
 Not checked
 -----------

@@ -2,7 +2,7 @@
 
 Chitina-DCS is the dual-comb spectral-line tracking engine of a gas-analyzer SoC. It windows each 512-sample interferogram frame, transforms it with a 512-point radix-2^3 delay-feedback FFT, measures the magnitude and phase of 256 lines with a pipelined CORDIC, fits a magnitude-weighted phase ramp with forgetting, sends offset and spacing to the comb servo every frame, and accumulates the counter-rotated lines into 32-bit I/Q spectra that software reads over AXI4-Lite. It is one flat sky130hd block, `chitina_dcs`, with seven SRAM macros, three clocks (core_clk 83.33 MHz, axi_clk, scan_clk) and two modes (func, shift).
 
-**Head** carries the AXI handshake repair: the slave acts on an access only when the handshake took place, so a write or read that a master withdraws for its reset before the handshake edge is no longer performed or answered. Its layout is not signed off yet. Run R28, a `make signoff` of a clean checkout of commit 9fce40f, was started and had not finished when this README was written. R27, the repair's first full layout, passed every sign-off check with head's configuration except the comparison with the last committed record (section "AXI handshake repair" below). No release is declared on head.
+**Head** carries the AXI handshake repair: the slave acts on an access only when the handshake took place, so a write or read that a master withdraws for its reset before the handshake edge is no longer performed or answered. Its layout is not signed off yet. R28, a `make signoff` of a clean checkout of commit 9fce40f, passed `signoff run` (29 checks) but failed its own clock report: the accumulator Q table's clk1 routed 0.254 ns earlier than its scheduled offset, against 0.25 ns. The ECO stage now pads a scheduled pin that routes more than 0.15 ns early (commit 1b4edda), and R30, a `make signoff` of a clean checkout of that commit, had not finished when this README was written (section "AXI handshake repair" below). No release is declared on head.
 
 **Release 1.1** was declared on commit cde2aca, built by run R25, but its SIGNOFF PASS came from the configuration of the next commit, ff25df5, which left the clock tree out of sign-off's ECO comparison. With cde2aca's own configuration that comparison fails on the ECO stage's 10 clock pads and the gates and groups they drive (20 changes, seen on the trial E1). Release 1.1 is therefore not signed off under the rule that a release is a commit whose clean `make signoff` passes with its own configuration. R25's figures below are measurements of that build. Its RTL also performs a write withdrawn by `axi_rst_n` before its handshake.
 
@@ -79,7 +79,8 @@ The layouts of the repair so far (record `runs/r27_axi_handshake.rst`):
 - R26 (commit 9018f00) was stopped at detailed routing. A trial on its tree-stage database showed that the pad record matched no pad, since each pad is named inside its load's hierarchy. On that trial the corrected record let the frozen check pass 9 of 9, and without it the check failed on the 4 clock tree changes.
 - R27 (commit 3c56812, then 1785dc2 from the ECO stage on, in the same clone) stopped first in the ECO stage with DPL-0033, a tie cell's padding met by a diode of the third antenna round. The ECO stage now drops that padding after its routes are complete. On the second pass the ECO ended at -0.246 ns of setup at ss. The reset ports were bounded at 6.0 ns to every endpoint, and the timer times core_rst_n through u_core_reset's scan bypass mux even with scan_mode at 0, into the new bridge reset gate and on to the twiddle table's address registers. The functional SDC now bounds the reset ports only into the synchronizers' first stages (commit 9fce40f).
 - `signoff run` with head's configuration on R27's final database (not a release run, since R27's flow ran with the earlier SDC): 30 of 31 checks pass. The frozen check passes 9 of 9 with 66 names listed (33 pads). Setup is +0.358 ns, hold +0.080 ns, clock power 20.925 mW against the 21.0 mW goal, and synthesis gives 69,993 cells. The record check fails only on `excepted_endpoints` (8 against R25's recorded 16), which the new reset bound changes. The own checks were not run on R27. In the ECO stage's log the ordinary flops arrive 2.919 to 3.481 ns at ss, extracted (skew 0.562 ns against 0.6 ns), and the latest was already at 3.476 ns before the pads, 0.024 ns inside the 3.5 ns insertion limit.
-- R28 is `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8` in a fresh clone of commit 9fce40f with an empty build folder. Its tree stage gave the same sink arrivals before balance as R27's. Its ECO stage ended with setup +0.232 ns at ss, hold +0.084 ns at ff and no slew or capacitance violation, extracted, after 13 clock pads and two antenna rounds, with the ordinary flops at 2.870 to 3.428 ns (skew 0.558 ns). `signoff run` with head's configuration on R28's final database, run beside R28 while its make wrote the hand-off views (`-j 6`, without `--record`), passed 30 of 31 checks: setup +0.230 ns, hold +0.084 ns, clock power 20.877 mW (goal 21.0), frozen 9 of 9 with the clock tree kept (26 names for 13 pads). The record check failed only on `excepted_endpoints` (8 against R25's recorded 16). R28's own `make signoff` steps (sign-off with `--record`, own checks, integration figures) had not finished when this README was written, so R28 is not yet a release build.
+- R28 is `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8` in a fresh clone of commit 9fce40f with an empty build folder. Its ECO stage ended with setup +0.232 ns at ss, hold +0.084 ns at ff and no slew or capacitance violation, extracted, after 13 clock pads and two antenna rounds, with the ordinary flops at 2.870 to 3.428 ns (skew 0.558 ns). Its make was stopped with a session during sign-off, and the same command run again in the clone found every flow stage and view up to date: `signoff run --record` gave SIGNOFF PASS (29 checks; setup +0.230 ns, hold +0.084 ns), and every own check passed except the clock report, where u_rotacc/u_accum_q/u_macro/clk1 arrived -0.654 ns from the ordinary flops' mean against its listed -0.400 ns, 0.254 ns off against 0.25 ns. R28 is not a release build.
+- The ECO stage now measures each scheduled pin on the extracted parasitics as the clock report does, and puts a clkbuf_1 ahead of the pin's own group where it is more than 0.15 ns earlier than its listing (commit 1b4edda). On R28's final database that took accum_q's clk1 to 0.117 ns off and delay128's clk1 from 0.166 to 0.037 ns off, on estimates. R30 is `make signoff` of a clean clone of 1b4edda.
 
 ## State
 
@@ -91,7 +92,7 @@ The skew schedule (specification, section "Skew schedule") clocks both pins of e
 
 Open:
 
-- The AXI handshake repair has no signed-off layout yet. R28, the clean `make signoff` of commit 9fce40f, had passed its ECO stage but not reached sign-off. Its record, the README's figures and the integration notes are to follow from it.
+- The AXI handshake repair has no signed-off layout yet. R28 failed its own clock report on one scheduled pin; R30, with the ECO stage's schedule pads, had not finished. The record, the README's figures and the integration notes are to follow from it.
 - The ECO stage's pad count went from 10 in R25 to 33 in R27 and 13 in R28, and R27's latest ordinary flops arrived 0.024 ns inside the insertion limit (R28: 0.072 ns). A layout whose latest flops route later than R27's would miss the limit, and the ECO's pads do not help the late side.
 - The tree stage balances on placement estimates, and on R24's placement its gates and groups moved by sd 0.073 ns (-0.22 to +0.23 ns) against the mean once routed, mostly on the branch wires. The ECO's pads take back the early side only; the latest flops (u_rotacc's sum bank, 3.420 ns) keep 0.08 ns to the insertion limit, and the estimate was not corrected at its source.
 - The ECO stage needed three antenna rounds in R25 (5, 2 and 2 nets) and in R27, against one in R24, about 14 minutes more each. The nets were not identified.
