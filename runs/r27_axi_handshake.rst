@@ -1,4 +1,4 @@
-R26 to R28: AXI handshake repair
+R26 to R30: AXI handshake repair
 ================================
 
 Cause
@@ -112,6 +112,30 @@ The tie cell padding check passed before the fill. ``signoff run`` with head's c
 Floorplan, chains and scan shift passed too. R28 is therefore not a release build. The scheduled pins are padded to their listing by the clock hook on global routes, and routing moved this one 0.254 ns earlier, which the README's open list had named as a risk since R25 (0.205 ns there). The ECO stage now measures each scheduled pin on the extracted parasitics as the clock report does, and puts a clkbuf_1 ahead of the pin's own group where the pin is more than 0.15 ns earlier than its listing (commit 1b4edda). On R28's final database that pad took accum_q's clk1 from 0.254 to 0.117 ns off and delay128's clk1 from 0.166 to 0.037 ns off, on estimates for the pad's nets; no other pin was padded.
 
 R29, a clean clone of f98b0a1 (flow inputs as 9fce40f's), was started as a repeat of R28 and stopped at detailed routing once R28's clock report had failed. Its stage databases matched R28's by checksum through the tree stage. After global routing the checksums differed while the two logs matched line for line apart from run times; the cause was not looked up.
+
+T1
+--
+
+T1 ran the ECO stage of 1b4edda on R28's routed database, in R28's clone checked out at 1b4edda (``make eco FLOW_THREADS=8``, which found every earlier stage up to date; R28's own ECO results were kept aside), and then ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=6`` in the same clone. It is a trial of the new stage, not a release build. The ECO stage::
+
+    Round 1: 13 clock pads
+    Round 1: clock pad ahead of core_group_18_5_0_delay128_clk1 for u_fft/u_delay128/u_macro/clk1, off by -0.170 ns, now -0.021 (estimated)
+    Round 1: clock pad ahead of core_group_27_13_0_accum_q_clk1 for u_rotacc/u_accum_q/u_macro/clk1, off by -0.269 ns, now -0.113 (estimated)
+    Round 1: 2 schedule pads
+    Round 1: 0 DRT violations after antenna round 2
+    Round 1 extracted slow: setup WNS 0.232 ns TNS 0.00 ns, hold WNS 0.432 ns TNS 0.00 ns
+    Round 1 extracted fast: setup WNS 4.550 ns TNS 0.00 ns, hold WNS 0.084 ns TNS 0.00 ns
+    Round 1 extracted clock skew: ordinary flops 2.870 to 3.428 ns, skew 0.558 ns
+    Clock pad record: 15 pads, 30 names
+
+Before the pads the stage measured the two pins 0.004 and 0.015 ns further off than the clock report had on R28's final database, since the skew pads of the same round had not yet moved the ordinary flops' mean. ``signoff run --record`` gave ``SIGNOFF PASS chitina_dcs: 29 passed``, with frozen 9 of 9 holding the clock tree and listing the 30 names. Every own check passed and the make ended with status 0::
+
+    clock_report: pass insertion 3.428 ns max over 10631 sinks at u_fit/u_divide_offset/u_result/q[30]$_DFF_P_/CLK (limit 3.50)
+    clock_report: pass skew 0.558 ns over 10617 ordinary flops, 2.870 to 3.428, mean 3.104 (limit 0.60)
+    clock_report: pass offset u_fft/u_delay128/u_macro/clk1 -0.393 ns, listed -0.400 in delay128, off by +0.007 (limits 1.50, 0.25)
+    clock_report: pass offset u_rotacc/u_accum_q/u_macro/clk1 -0.487 ns, listed -0.400 in accum_q, off by -0.087 (limits 1.50, 0.25)
+    hold-share: PASS: 847 hold buffers, 8478.1 um2, 0.99% of 858049 um2 of standard cells (limit 8%)
+    idle-power: PASS: idle 11.967 mW, workload 97.857 mW, ratio 12.2% (release target 13%, requirement 15%)
 
 Not checked
 -----------
