@@ -50,9 +50,12 @@ R26  9018f00    detail route  not read  not read   not read   0        not read 
 P1   3c56812    clock tree    not read  not read   not run    not run  not run   not read     two pads on a copy of R26's tree-stage database; frozen check 9 of 9 with the record, fails without it
 R27  1785dc2    ECO           -0.246    -1.65      +0.080     n/a      0         0.859        clean-clone make signoff of 3c56812, ECO again at 1785dc2 after DPL-0033; 33 pads, skew 0.562 ns; reset ports timed through the scan bypass
 R27S 9fce40f    ECO           +0.358    0          +0.080     n/a      0         0.859        sign-off of R27's database with the reset bound into the first synchronizer stages; 30 of 31, record differs (excepted endpoints)
-R28  9fce40f    ECO           +0.232    0          +0.084     n/a      0         not read     clean-clone make signoff of the repair; 13 pads, skew 0.558 ns, latest flop 3.428 ns; sign-off not reached in this round
+R28  9fce40f    ECO           +0.230    0          +0.084     n/a      0         0.858        clean-clone make signoff of the repair; 13 pads, skew 0.558 ns; SIGNOFF PASS (29 checks, sign-off step run again after a stop), own clock report fails: accum_q clk1 0.254 ns off its listing
+R29  f98b0a1    detail route  not read  not read   not read   0        not read  not read     repeat of R28, stopped once R28's clock report failed; checksums equal to R28's through the tree stage
+T1   1b4edda    ECO           +0.230    0          +0.084     n/a      0         0.858        ECO stage with schedule pads on R28's routed database; 2 schedule pads, SIGNOFF PASS (29), every own check passes
+R30  1b4edda    ECO           +0.230    0          +0.084     n/a      0         0.858        clean-clone make signoff; 13 skew and 2 schedule pads, skew 0.558 ns, clock 20.88 mW, idle 12.2%; SIGNOFF PASS, every own check passes; release 1.2
 ==== ========== ============= ========= ========== ========== ======== ========= ============ ==================================================
 
-Records of the runs that decided something: ``r01_synthesis_script.rst``, ``r02_first_placement.rst``, ``r03_placement_after_repipelining.rst``, ``r04_setup_repair_and_first_route.rst``, ``r05_placement_with_scan_chains.rst``, ``r06_first_routed_run.rst``, ``r07_own_clock_distribution.rst``, ``r08_release_build.rst``, ``r09_routed_clock_tree.rst``, ``r10_eco_on_r06.rst``, ``r11_release_build.rst``, ``r12_eco_routing_trial.rst``, ``r13_release_build.rst``, ``r15_release_build.rst``, ``r16_idle_power_tree.rst``, ``r16_bench_assertions.rst``, ``r16_release_build.rst``, ``r17_eco_routing.rst``, ``r18_eco_overloads.rst``, ``r18_release_build.rst``, ``r19_skew_schedule.rst``, ``r20_release_build.rst``, ``r21_skew_schedule.rst``, ``r22_release_build.rst``, ``r24_clock_power.rst``, ``r25_skew_eco.rst``, ``r27_axi_handshake.rst``. Worst paths: ``r06_worst_paths.rst``, ``r08_worst_paths.rst``, ``r11_worst_paths.rst``, ``r13_worst_paths.rst``, ``r16_worst_paths.rst``, ``r18_worst_paths.rst``, ``r22_worst_paths.rst``, ``r25_worst_paths.rst``. ``signoff.csv`` is written by `signoff run --record` (run R25).
+Records of the runs that decided something: ``r01_synthesis_script.rst``, ``r02_first_placement.rst``, ``r03_placement_after_repipelining.rst``, ``r04_setup_repair_and_first_route.rst``, ``r05_placement_with_scan_chains.rst``, ``r06_first_routed_run.rst``, ``r07_own_clock_distribution.rst``, ``r08_release_build.rst``, ``r09_routed_clock_tree.rst``, ``r10_eco_on_r06.rst``, ``r11_release_build.rst``, ``r12_eco_routing_trial.rst``, ``r13_release_build.rst``, ``r15_release_build.rst``, ``r16_idle_power_tree.rst``, ``r16_bench_assertions.rst``, ``r16_release_build.rst``, ``r17_eco_routing.rst``, ``r18_eco_overloads.rst``, ``r18_release_build.rst``, ``r19_skew_schedule.rst``, ``r20_release_build.rst``, ``r21_skew_schedule.rst``, ``r22_release_build.rst``, ``r24_clock_power.rst``, ``r25_skew_eco.rst``, ``r27_axi_handshake.rst``. Worst paths: ``r06_worst_paths.rst``, ``r08_worst_paths.rst``, ``r11_worst_paths.rst``, ``r13_worst_paths.rst``, ``r16_worst_paths.rst``, ``r18_worst_paths.rst``, ``r22_worst_paths.rst``, ``r25_worst_paths.rst``, ``r30_worst_paths.rst``. ``signoff.csv`` is written by `signoff run --record` (run R30).
 
-Rows at the tree or global route give setup after the tree and its repair. Rows at detailed route from R08 on give sign-off's slack on the extracted database, and the ECO rows give the stage's estimate after repair and the router's violations when it stopped (R10, R12), or sign-off's slack and the router's final count (R17, R18, R19; R16E, E1, R27 and R28 give the stage's extracted figures, R27S sign-off's). R11's and R13's area is sign-off's cell_area figure. R04's global-route row gives the overflow of the first 30 rip-up iterations.
+Rows at the tree or global route give setup after the tree and its repair. Rows at detailed route from R08 on give sign-off's slack on the extracted database, and the ECO rows give the stage's estimate after repair and the router's violations when it stopped (R10, R12), or sign-off's slack and the router's final count (R17, R18, R19; R16E, E1 and R27 give the stage's extracted figures, R27S sign-off's). R11's and R13's area is sign-off's cell_area figure. R04's global-route row gives the overflow of the first 30 rip-up iterations.

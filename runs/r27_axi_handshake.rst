@@ -137,9 +137,36 @@ Before the pads the stage measured the two pins 0.004 and 0.015 ns further off t
     hold-share: PASS: 847 hold buffers, 8478.1 um2, 0.99% of 858049 um2 of standard cells (limit 8%)
     idle-power: PASS: idle 11.967 mW, workload 97.857 mW, ratio 12.2% (release target 13%, requirement 15%)
 
+R30
+---
+
+R30 is ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8`` in a fresh clone of commit 1b4edda with an empty build folder, from 19:10 to 21:36 (2 h 26 min), run beside T1 and a CI rehearsal. Its routed database before the ECO stage (``5_route``) had the same checksum as R28's. Its ECO stage printed the same lines as T1's, and its final database has the same checksum as T1's, so T1's figures above are R30's. ``signoff run --record`` gave ``SIGNOFF PASS chitina_dcs: 29 passed; not applicable: lock, rebuilt, levels, faults, record``, every own check passed, the integration figures were written and the make ended with status 0. Its figures, written to ``signoff.csv``::
+
+    figures: bench_frame_cycles=512 bench_fit_latency_cycles=637 synth_cells=69993 die_area_um2=5.1539e+06 core_area_um2=5.0564e+06
+      cell_area_um2=8.5805e+05 wire_length_um=4.0473e+06 power_mw=110.43 period_ns=12 setup_slack_ns=0.23003 hold_slack_ns=0.083562
+      timed_endpoints=42942 exceptions=9 excepted_endpoints=8 max_delays_ns=6
+
+============================================ ======================== ======================== ========================
+figure                                       R25 (cde2aca)            R28 (9fce40f)            R30 (1b4edda)
+============================================ ======================== ======================== ========================
+clock pads in the ECO stage (skew, schedule) 10, 0                    13, 0                    13, 2
+skew among ordinary flops at ss              0.538 ns                 0.558 ns                 0.558 ns
+latest ordinary flop at ss                   3.420 ns                 3.428 ns                 3.428 ns
+worst scheduled pin off its listing          0.205 ns                 **0.254 ns**             0.112 ns
+setup at ss, sign-off                        +0.469 ns                +0.230 ns                +0.230 ns
+hold, sign-off (worst corner)                +0.051 ns                +0.084 ns                +0.084 ns
+clock_power_mw, sign-off                     20.692 mW                20.877 mW                20.882 mW
+idle standard-cell power                     12.7%                    12.2%                    12.2%
+synth_cells                                  70,077                   69,993                   69,993
+frozen with the clock tree kept              fails (E1, 20 changes)   9 of 9 (26 names)        9 of 9 (30 names)
+own checks                                   pass                     clock report fails       pass
+============================================ ======================== ======================== ========================
+
 Not checked
 -----------
 
 - The own checks (clock report, idle power, hold buffers, scan shift, four-state, SRAM input slew, floorplan and chains) did not run on R27.
 - R27's latest ordinary flops arrived 0.024 ns inside the 3.5 ns insertion limit. The ECO's pads act on the early side only.
 - Which diode met the tie cell's padding was not looked up.
+- R29's and R30's databases after global routing differ by checksum from R28's, with the same logs, and R30's routed database matches R28's again. T1's and R30's final databases match, but their GDS files differ by checksum. Neither difference was looked up.
+- R28's sign-off step was run a second time in its clone after the session stop, as said above. R30 ran without a stop.
