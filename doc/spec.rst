@@ -399,6 +399,8 @@ The pins' offsets at tt and ff are -0.181 to -0.306 ns and -0.123 to -0.197 ns, 
 
 Release 1.1 gates the read registers, which took the ungated groups that some feeds had started from, so a feed may also start on a clock gate's input net or on a net up to 800 um away that arrives 0.3 ns earlier. In its build, run R25, the macro clock pins arrive -0.285 to -0.605 ns from the ordinary flops' mean (2.881 to 3.420 ns, mean 3.086 ns) at ss with extracted parasitics, each within 0.21 ns of its listed -0.40 ns. Sign-off's worst hold at ff in functional mode is +0.075 ns.
 
+Routing can move a scheduled pin further from its listing than the clock report's 0.25 ns tolerance (accum_q's clk1 ended 0.254 ns early in run R28). The ECO stage therefore measures every scheduled pin on the extracted parasitics against the ordinary flops' mean, and a pin that arrives more than 0.15 ns earlier than its listing gets a clkbuf_1 ahead of its group, as the stage's skew pads do. A pin later than its listing can't be padded and is reported. In release 1.2's build, run R30, the stage padded delay128's clk1 (0.170 ns early) and accum_q's clk1 (0.269 ns early), and the macro clock pins arrive -0.347 to -0.512 ns from the ordinary flops' mean (2.870 to 3.428 ns, mean 3.104 ns) at ss with extracted parasitics, each within 0.12 ns of its listed -0.40 ns. Sign-off's worst hold at ff is +0.084 ns.
+
 Timing budgets
 --------------
 

@@ -53,7 +53,7 @@ R27S 9fce40f    ECO           +0.358    0          +0.080     n/a      0        
 R28  9fce40f    ECO           +0.230    0          +0.084     n/a      0         0.858        clean-clone make signoff of the repair; 13 pads, skew 0.558 ns; SIGNOFF PASS (29 checks, sign-off step run again after a stop), own clock report fails: accum_q clk1 0.254 ns off its listing
 R29  f98b0a1    detail route  not read  not read   not read   0        not read  not read     repeat of R28, stopped once R28's clock report failed; checksums equal to R28's through the tree stage
 T1   1b4edda    ECO           +0.230    0          +0.084     n/a      0         0.858        ECO stage with schedule pads on R28's routed database; 2 schedule pads, SIGNOFF PASS (29), every own check passes
-R30  1b4edda    ECO           +0.230    0          +0.084     n/a      0         0.858        clean-clone make signoff; 13 skew and 2 schedule pads, skew 0.558 ns, clock 20.88 mW, idle 12.2%; SIGNOFF PASS, every own check passes; release 1.2
+R30  1b4edda    ECO           +0.230    0          +0.084     n/a      0         0.858        clean-clone make signoff; 13 skew and 2 schedule pads, skew 0.558 ns, clock 20.88 mW, idle 12.2%; SIGNOFF PASS, every own check passes, --release at 2582764 passes 31; release 1.2
 ==== ========== ============= ========= ========== ========== ======== ========= ============ ==================================================
 
 Records of the runs that decided something: ``r01_synthesis_script.rst``, ``r02_first_placement.rst``, ``r03_placement_after_repipelining.rst``, ``r04_setup_repair_and_first_route.rst``, ``r05_placement_with_scan_chains.rst``, ``r06_first_routed_run.rst``, ``r07_own_clock_distribution.rst``, ``r08_release_build.rst``, ``r09_routed_clock_tree.rst``, ``r10_eco_on_r06.rst``, ``r11_release_build.rst``, ``r12_eco_routing_trial.rst``, ``r13_release_build.rst``, ``r15_release_build.rst``, ``r16_idle_power_tree.rst``, ``r16_bench_assertions.rst``, ``r16_release_build.rst``, ``r17_eco_routing.rst``, ``r18_eco_overloads.rst``, ``r18_release_build.rst``, ``r19_skew_schedule.rst``, ``r20_release_build.rst``, ``r21_skew_schedule.rst``, ``r22_release_build.rst``, ``r24_clock_power.rst``, ``r25_skew_eco.rst``, ``r27_axi_handshake.rst``. Worst paths: ``r06_worst_paths.rst``, ``r08_worst_paths.rst``, ``r11_worst_paths.rst``, ``r13_worst_paths.rst``, ``r16_worst_paths.rst``, ``r18_worst_paths.rst``, ``r22_worst_paths.rst``, ``r25_worst_paths.rst``, ``r30_worst_paths.rst``. ``signoff.csv`` is written by `signoff run --record` (run R30).

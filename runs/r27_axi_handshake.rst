@@ -146,6 +146,8 @@ R30 is ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8`` in a fresh clone of com
       cell_area_um2=8.5805e+05 wire_length_um=4.0473e+06 power_mw=110.43 period_ns=12 setup_slack_ns=0.23003 hold_slack_ns=0.083562
       timed_endpoints=42942 exceptions=9 excepted_endpoints=8 max_delays_ns=6
 
+With that record committed (commit 2582764), ``signoff run signoff/chitina_dcs.toml --release -D flow=<R30's flow folder> -j 10`` from the project checkout at that commit gave ``SIGNOFF PASS chitina_dcs: 31 passed; not applicable: rebuilt, levels, faults``, with the lock (3 of 3) and the record (17 of 17) compared. Release 1.2 is declared on commit 1b4edda, built by R30.
+
 ============================================ ======================== ======================== ========================
 figure                                       R25 (cde2aca)            R28 (9fce40f)            R30 (1b4edda)
 ============================================ ======================== ======================== ========================

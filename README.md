@@ -2,109 +2,101 @@
 
 Chitina-DCS is the dual-comb spectral-line tracking engine of a gas-analyzer SoC. It windows each 512-sample interferogram frame, transforms it with a 512-point radix-2^3 delay-feedback FFT, measures the magnitude and phase of 256 lines with a pipelined CORDIC, fits a magnitude-weighted phase ramp with forgetting, sends offset and spacing to the comb servo every frame, and accumulates the counter-rotated lines into 32-bit I/Q spectra that software reads over AXI4-Lite. It is one flat sky130hd block, `chitina_dcs`, with seven SRAM macros, three clocks (core_clk 83.33 MHz, axi_clk, scan_clk) and two modes (func, shift).
 
-**Head** carries the AXI handshake repair: the slave acts on an access only when the handshake took place, so a write or read that a master withdraws for its reset before the handshake edge is no longer performed or answered. Its layout is not signed off yet. R28, a `make signoff` of a clean checkout of commit 9fce40f, passed `signoff run` (29 checks) but failed its own clock report: the accumulator Q table's clk1 routed 0.254 ns earlier than its scheduled offset, against 0.25 ns. The ECO stage now pads a scheduled pin that routes more than 0.15 ns early (commit 1b4edda), and R30, a `make signoff` of a clean checkout of that commit, had not finished when this README was written (section "AXI handshake repair" below). No release is declared on head.
+**Release 1.2** is commit 1b4edda, built by run R30, a `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8` of a clean checkout with an empty build folder, signed off with its own configuration: SIGNOFF PASS from `signoff run --record` (29 checks), every own check passed, and SIGNOFF PASS from `signoff run --release` at commit 2582764 (31 checks, lock and record compared). It carries the AXI handshake repair: the slave acts on an access only when the handshake took place, so a write or read that a master withdraws for its reset before the handshake edge is neither performed nor answered. Sign-off holds the clock tree frozen except for the ECO stage's own record of its pads.
 
-**Release 1.1** was declared on commit cde2aca, built by run R25, but its SIGNOFF PASS came from the configuration of the next commit, ff25df5, which left the clock tree out of sign-off's ECO comparison. With cde2aca's own configuration that comparison fails on the ECO stage's 10 clock pads and the gates and groups they drive (20 changes, seen on the trial E1). Release 1.1 is therefore not signed off under the rule that a release is a commit whose clean `make signoff` passes with its own configuration. R25's figures below are measurements of that build. Its RTL also performs a write withdrawn by `axi_rst_n` before its handshake.
+**Release 1.1** was declared on commit cde2aca, built by run R25, but its SIGNOFF PASS came from the configuration of the next commit, ff25df5, which left the clock tree out of sign-off's ECO comparison. With cde2aca's own configuration that comparison fails on the ECO stage's 10 clock pads and the gates and groups they drive (20 changes, seen on the trial E1). Release 1.1 is therefore not signed off under the rule that a release is a commit whose clean `make signoff` passes with its own configuration. Its RTL also performs a write withdrawn by `axi_rst_n` before its handshake.
 
 **Release 1.0** is commit 9425343, built by run R22, signed off from a clean checkout with its own configuration (`runs/r22_release_build.rst`).
 
 ![Routed layout, cells coloured by unit: window orange-yellow, FFT light blue, line phase green, fit orange, rotate-accumulate pink, host yellow, macros dark grey](doc/layout_routed.png)
 
-The picture is run R25's final database (after routing, fill and the ECO stage) on the 2,754 x 1,836 um core. It is drawn by `scripts/layout_picture.py` from `scripts/dump_boxes.tcl` (cells only, no wires). Pins are red.
+The picture is run R30's final database (after routing, fill and the ECO stage) on the 2,754 x 1,836 um core. It is drawn by `scripts/layout_picture.py` from `scripts/dump_boxes.tcl` (cells only, no wires). Pins are red.
 
 ## Targets and results
 
-Every figure below is from R25, a single `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8` in a fresh clone of commit cde2aca with an empty build folder, 3 h 07 min (record `runs/r25_skew_eco.rst`). The clone was fast-forwarded to commit ff25df5 during the ECO stage, before sign-off began, so its sign-off ran with ff25df5's configuration. Figures marked extracted come from the ECO stage's routed database with its extracted parasitics. The two size rows are misses of the requirements.
+Every figure below is from R30, a single `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8` in a fresh clone of commit 1b4edda with an empty build folder (record `runs/r27_axi_handshake.rst`). Figures marked extracted come from the ECO stage's routed database with its extracted parasitics. The two size rows are misses of the requirements.
 
-| target (specification) | limit | measured in R25 | measured by |
+| target (specification) | limit | measured in R30 | measured by |
 |---|---|---|---|
-| size | about 38,000 cells (requirements) | **miss**: 70,077 cells after synthesis, 84% over. The units carry parallel-prefix adders, an adder pair for each CORDIC iteration and two dividers to meet the 12 ns stage at ss (specification, section "Size") | signoff size (synth_cells) |
+| size | about 38,000 cells (requirements) | **miss**: 69,993 cells after synthesis, 84% over. The units carry parallel-prefix adders, an adder pair for each CORDIC iteration and two dividers to meet the 12 ns stage at ss (specification, section "Size") | signoff size (synth_cells) |
 | FFT internal word width | 14 bits planned, 13 to 16 accepted (requirements) | **miss of the plan**: 13 bits, the accepted width nearest the planned size, which is still missed (72,631 cells at 14 bits) | FFT_WIDTH in `flow/flow.mk` |
 | sustained cycles per fit | 512 | 512 | signoff bench |
 | last sample to fit | 700 cycles | 637 | signoff bench |
 | bench runs against the model | all pass | 16 of 16 items | signoff bench |
 | line and branch coverage | 90% | 99.6% of lines, 98.4% of branches | signoff coverage |
 | mutants caught | 85% of all, 70% of control | 30 of 30, 17 of 20 control | signoff mutants |
-| no unknown control output after reset | 0 cycles | 0 of 7,898 | four_state_sim.py |
+| no unknown control output after reset | 0 cycles | 0 of 8,696 | four_state_sim.py |
+| withdrawn AXI accesses neither performed nor answered | all trials | 15 of 15, on the RTL | `make axi-reset-check` (in `make ci`) |
 | equivalence, structure, crossings | pass | pass | signoff logic |
-| final netlist against the RTL (rtl) | pass | pass, 7 of 7 (244 of 31,671 points rest on random cycles) | signoff rtl |
+| final netlist against the RTL (rtl) | pass | pass, 7 of 7 (241 of 31,671 points rest on random cycles) | signoff rtl |
 | every bench run on the synthesized and final netlists | pass | 22 of 22 | signoff gatesim |
-| unchanged by the ECO: ports, logic, pins, pin order, outline, met5 and via4 | no change | 7 of 7 unchanged, with the clock tree left out of the comparison (ff25df5's configuration) | signoff frozen |
-| clock network power, sign-off workload | 21.0 mW (goal) | 20.692 mW | signoff goals |
-| idle standard-cell power | 13% of full load (release target; 15% required) | 12.7% (idle 12.166 mW, full load 95.804 mW at tt) | idle_power.py |
-| insertion delay at ss, extracted | 3.5 ns | 3.420 ns | clock_report.tcl |
-| skew among ordinary flops at ss, extracted | 0.6 ns | 0.538 ns (2.881 to 3.420 ns) | clock_report.tcl |
-| scheduled offsets | 1.5 ns, each listed | 14 SRAM clock pins listed at -0.40 ns, routed -0.285 to -0.605 ns, each within the report's 0.25 ns of its listing | clock_report.tcl |
-| clock checks | port registers within 0.5 ns, pin slew 150 ps | 0.159 ns (core_clk at ss), 113.1 ps | signoff clocks |
-| hold buffers | 8% of standard-cell area | 1.03% (882 buffers) | hold_share.tcl |
-| scan chains | 8, each returning its pattern | 8 pass (10,320 scan flops, 281 lockup latches) | scan_shift_sim.py, check_chains.tcl |
-| utilization, aspect | 46%, 1.5:1 | 46.3%, 1.500 | check_floorplan.tcl |
+| unchanged by the ECO: ports, logic, pins, pin order, outline, met5, via4 and the clock tree | no change but the listed clock pads | 9 of 9 unchanged, the clock tree's 30 changes all on the stage's record (15 pads and the groups they drive) | signoff frozen |
+| clock network power, sign-off workload | 21.0 mW (goal) | 20.882 mW | signoff goals |
+| idle standard-cell power | 13% of full load (release target; 15% required) | 12.2% (idle 11.967 mW, full load 97.857 mW at tt) | idle_power.py |
+| insertion delay at ss, extracted | 3.5 ns | 3.428 ns | clock_report.tcl |
+| skew among ordinary flops at ss, extracted | 0.6 ns | 0.558 ns (2.870 to 3.428 ns) | clock_report.tcl |
+| scheduled offsets | 1.5 ns, each listed | 14 SRAM clock pins listed at -0.40 ns, routed -0.347 to -0.512 ns, each within the report's 0.25 ns of its listing (worst 0.112 ns off) | clock_report.tcl |
+| clock checks | port registers within 0.5 ns, pin slew 150 ps | 0.150 ns (core_clk at ss), 106.2 ps | signoff clocks |
+| hold buffers | 8% of standard-cell area | 0.99% (847 buffers) | hold_share.tcl |
+| scan chains | 8, each returning its pattern | 8 pass (10,321 scan flops, 288 lockup latches) | scan_shift_sim.py, check_chains.tcl |
+| utilization, aspect | 46%, 1.5:1 | 46.4%, 1.500 | check_floorplan.tcl |
 | die area (outline goal) | 5,154,000 um2 | 5,153,909 um2 | signoff goals |
-| setup at ss, extracted | 0 | +0.469 ns | signoff slack |
-| hold at every corner, extracted | 0 | +0.051 ns (ff, shift); +0.075 ns (ff, func) | signoff slack |
+| setup at ss, extracted | 0 | +0.230 ns | signoff slack |
+| hold at every corner, extracted | 0 | +0.084 ns (ff, func and shift) | signoff slack |
 | slew and capacitance | Liberty (1.5 ns slew) | 0 pins over (19 of 19 items) | signoff electrical |
-| SRAM input slew at ss, extracted | 0.5 ns | 0.308 ns worst of 401 (a write data bit) | macro_pin_slew.tcl |
+| SRAM input slew at ss, extracted | 0.5 ns | 0.334 ns worst of 401 (a write data bit) | macro_pin_slew.tcl |
 | antennas, placement, grid, routing, macros, power, IR drop | pass | pass (IR drop 0.041% VDD, 0.056% VSS) | signoff layout |
 | DRC, LVS | pass | pass (SRAMs are the kit's black boxes) | signoff decks |
 | hand-off views read back | every view | LEF, Liberty at ss, tt and ff, netlist, both SDCs | make handoff |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS chitina_dcs, 29 checks passed | signoff |
 | release verdict | SIGNOFF PASS | SIGNOFF PASS chitina_dcs, 31 checks passed (lock and record compared) | signoff --release |
 
-The worst setup and hold paths of each mode and corner are in `runs/r25_worst_paths.rst`.
+The worst setup and hold paths of each mode and corner are in `runs/r30_worst_paths.rst`.
 
 ## Release 1.1
 
-Release 1.1 asks for at most 21.0 mW of clock network power on the sign-off workload (a goal in the locked limits) and idle standard-cell power at most 13% of full load, with every 1.0 target held. `runs/r24_clock_power.rst` has the split of R22's power by clock cell class, the resizing and tree-stage trials and the first build, and `runs/r25_skew_eco.rst` the skew fix and the release build. The read registers behind each SRAM are gated by a registered copy of the port's select, the ungated groups and the schedule feeds are sized to their loads, the tree buffers below gates that arrive 0.2 ns early and branches 0.25 ns early take clkbuf_8, pads are clkbuf_1, and a schedule feed may start from a gate's net or from up to 800 um away. R23 stopped in the tree stage on the window table's clk0 (FLW-0943). R24 met both power targets and missed the skew by 6 ps, since the branch wires of three regions routed up to 0.19 ns faster than their placement estimates. The ECO stage now reads the extracted arrivals and puts a clkbuf_1 ahead of each gate or group whose earliest flop is more than 0.55 ns ahead of the latest (10 in R25). R25 was signed off with the clock tree left out of the ECO comparison, which is why release 1.1 does not count as signed off (above). The flow places the pins from the logic, so most signal pins moved from release 1.0's positions, each bus on its side and layer as before; `doc/integration.rst` gives release 1.1's.
+Release 1.1 asks for at most 21.0 mW of clock network power on the sign-off workload (a goal in the locked limits) and idle standard-cell power at most 13% of full load, with every 1.0 target held. `runs/r24_clock_power.rst` has the split of R22's power by clock cell class, the resizing and tree-stage trials and the first build, and `runs/r25_skew_eco.rst` the skew fix and the release build. The read registers behind each SRAM are gated by a registered copy of the port's select, the ungated groups and the schedule feeds are sized to their loads, the tree buffers below gates that arrive 0.2 ns early and branches 0.25 ns early take clkbuf_8, pads are clkbuf_1, and a schedule feed may start from a gate's net or from up to 800 um away. R23 stopped in the tree stage on the window table's clk0 (FLW-0943). R24 met both power targets and missed the skew by 6 ps, since the branch wires of three regions routed up to 0.19 ns faster than their placement estimates. The ECO stage now reads the extracted arrivals and puts a clkbuf_1 ahead of each gate or group whose earliest flop is more than 0.55 ns ahead of the latest (10 in R25). R25 was signed off with the clock tree left out of the ECO comparison, which is why release 1.1 does not count as signed off (above). The flow places the pins from the logic, so most signal pins move from one release to the next, each bus on its side and layer as before. `doc/integration.rst` gives release 1.2's.
 
-| target | limit | R22 (release 1.0) | R24 (commit b078f56) | R25 (release 1.1) | measured by |
-|---|---|---|---|---|---|
-| clock network power, sign-off workload | 21.0 mW (goal) | 24.097 mW | 20.611 mW | 20.692 mW | signoff goals |
-| idle standard-cell power | 13% of full load | 14.7% (14.888 of 101.393 mW) | 12.7% (12.125 of 95.762 mW) | 12.7% (12.166 of 95.804 mW) | idle_power.py |
-| skew among ordinary flops at ss, extracted | 0.6 ns | 0.540 ns | **0.606 ns** | 0.538 ns | clock_report.tcl |
-| insertion delay at ss, extracted | 3.5 ns | 3.454 ns | 3.420 ns | 3.420 ns | clock_report.tcl |
-| scheduled offsets | within 0.25 ns of -0.40 ns | 14 of 14 | 14 of 14 | 14 of 14 (-0.285 to -0.605 ns) | clock_report.tcl |
-| hold buffers | 8% | 1.14% | 1.03% | 1.03% (882) | hold_share.tcl |
-| setup at ss, hold (worst corner), extracted | 0 | +0.475 ns, +0.078 ns | +0.480 ns, +0.050 ns | +0.469 ns, +0.051 ns | signoff slack |
-| sign-off power in all, sign-off workload | none | 116.11 mW | 111.84 mW | 111.92 mW | signoff power |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | signoff |
+| target | limit | R22 (release 1.0) | R24 (commit b078f56) | R25 (release 1.1) | R30 (release 1.2) | measured by |
+|---|---|---|---|---|---|---|
+| clock network power, sign-off workload | 21.0 mW (goal) | 24.097 mW | 20.611 mW | 20.692 mW | 20.882 mW | signoff goals |
+| idle standard-cell power | 13% of full load | 14.7% (14.888 of 101.393 mW) | 12.7% (12.125 of 95.762 mW) | 12.7% (12.166 of 95.804 mW) | 12.2% (11.967 of 97.857 mW) | idle_power.py |
+| skew among ordinary flops at ss, extracted | 0.6 ns | 0.540 ns | **0.606 ns** | 0.538 ns | 0.558 ns | clock_report.tcl |
+| insertion delay at ss, extracted | 3.5 ns | 3.454 ns | 3.420 ns | 3.420 ns | 3.428 ns | clock_report.tcl |
+| scheduled offsets | within 0.25 ns of -0.40 ns | 14 of 14 | 14 of 14 | 14 of 14 (-0.285 to -0.605 ns) | 14 of 14 (-0.347 to -0.512 ns) | clock_report.tcl |
+| hold buffers | 8% | 1.14% | 1.03% | 1.03% (882) | 0.99% (847) | hold_share.tcl |
+| setup at ss, hold (worst corner), extracted | 0 | +0.475 ns, +0.078 ns | +0.480 ns, +0.050 ns | +0.469 ns, +0.051 ns | +0.230 ns, +0.084 ns | signoff slack |
+| sign-off power in all, sign-off workload | none | 116.11 mW | 111.84 mW | 111.92 mW | 110.43 mW | signoff power |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | signoff |
 
 ## AXI handshake repair
 
-The slave used to take an access from the VALIDs caught one edge before READY rose, and wrote a configuration register or toggled the bridge request at the handshake edge without seeing the handshake. A master drops VALID without a handshake only for its reset, which reaches the slave two to three axi_clk cycles after the pin, so a COMMAND CLEAR, a table write or a STATUS W1C withdrawn by `axi_rst_n` between READY and the handshake edge was still performed. The slave now acts one axi_clk cycle after READY, and only when the VALIDs caught at the handshake edge are still high, and the core half of the bridge issues no request while its bridge reset is asserted (commit 62a2d12). Every access takes one axi_clk cycle longer. `make axi-reset-check` (`tests/axi_reset/`, part of `make ci`) withdraws each of those writes and two reads in both core_clk cycles between READY and the handshake edge: 15 of 15 trials pass on head's RTL, and 9 fail on the RTL before the repair.
+Release 1.2's slave acts on an access one axi_clk cycle after READY, and only when the VALIDs caught at the handshake edge are still high, and the core half of the bridge issues no request while its bridge reset is asserted (commit 62a2d12). A COMMAND CLEAR, a table write or a STATUS W1C that a master withdraws for `axi_rst_n` between READY and the handshake edge is therefore no longer performed, and a withdrawn read is not answered. Every access takes one axi_clk cycle longer. `make axi-reset-check` (`tests/axi_reset/`, part of `make ci`) withdraws each of those writes and two reads in both core_clk cycles between READY and the handshake edge: 15 of 15 trials pass on the release RTL, and 9 fail on the RTL before the repair.
 
-Sign-off's ECO comparison holds the clock tree frozen again. The ECO stage writes each clock pad and the gate or group it drives to `clock_pads.toml` beside its database, and sign-off's configuration takes that file as the `except` list of `[frozen]`, so any other change of the tree fails, and so does a listed name that matches no change. Checks that run before the ECO stage (`make ci`) read the empty list in `signoff/no_clock_pads.toml`.
-
-The layouts of the repair so far (record `runs/r27_axi_handshake.rst`):
-
-- R26 (commit 9018f00) was stopped at detailed routing. A trial on its tree-stage database showed that the pad record matched no pad, since each pad is named inside its load's hierarchy. On that trial the corrected record let the frozen check pass 9 of 9, and without it the check failed on the 4 clock tree changes.
-- R27 (commit 3c56812, then 1785dc2 from the ECO stage on, in the same clone) stopped first in the ECO stage with DPL-0033, a tie cell's padding met by a diode of the third antenna round. The ECO stage now drops that padding after its routes are complete. On the second pass the ECO ended at -0.246 ns of setup at ss. The reset ports were bounded at 6.0 ns to every endpoint, and the timer times core_rst_n through u_core_reset's scan bypass mux even with scan_mode at 0, into the new bridge reset gate and on to the twiddle table's address registers. The functional SDC now bounds the reset ports only into the synchronizers' first stages (commit 9fce40f).
-- `signoff run` with head's configuration on R27's final database (not a release run, since R27's flow ran with the earlier SDC): 30 of 31 checks pass. The frozen check passes 9 of 9 with 66 names listed (33 pads). Setup is +0.358 ns, hold +0.080 ns, clock power 20.925 mW against the 21.0 mW goal, and synthesis gives 69,993 cells. The record check fails only on `excepted_endpoints` (8 against R25's recorded 16), which the new reset bound changes. The own checks were not run on R27. In the ECO stage's log the ordinary flops arrive 2.919 to 3.481 ns at ss, extracted (skew 0.562 ns against 0.6 ns), and the latest was already at 3.476 ns before the pads, 0.024 ns inside the 3.5 ns insertion limit.
-- R28 is `make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8` in a fresh clone of commit 9fce40f with an empty build folder. Its ECO stage ended with setup +0.232 ns at ss, hold +0.084 ns at ff and no slew or capacitance violation, extracted, after 13 clock pads and two antenna rounds, with the ordinary flops at 2.870 to 3.428 ns (skew 0.558 ns). Its make was stopped with a session during sign-off, and the same command run again in the clone found every flow stage and view up to date: `signoff run --record` gave SIGNOFF PASS (29 checks; setup +0.230 ns, hold +0.084 ns), and every own check passed except the clock report, where u_rotacc/u_accum_q/u_macro/clk1 arrived -0.654 ns from the ordinary flops' mean against its listed -0.400 ns, 0.254 ns off against 0.25 ns. R28 is not a release build.
-- The ECO stage now measures each scheduled pin on the extracted parasitics as the clock report does, and puts a clkbuf_1 ahead of the pin's own group where it is more than 0.15 ns earlier than its listing (commit 1b4edda). On R28's final database that took accum_q's clk1 to 0.117 ns off and delay128's clk1 from 0.166 to 0.037 ns off, on estimates. R30 is `make signoff` of a clean clone of 1b4edda.
+The functional SDC bounds each reset port at 6.0 ns only into the first stages of its synchronizers (commit 9fce40f), since the timer keeps a synchronizer's scan bypass arc with scan_mode at 0. Sign-off's ECO comparison holds the clock tree frozen. The ECO stage writes each clock pad and the gate or group it drives to `clock_pads.toml` beside its database, and sign-off's configuration takes that file as the `except` list of `[frozen]`, so any other change of the tree fails, and so does a listed name that matches no change. Checks that run before the ECO stage (`make ci`) read the empty list in `signoff/no_clock_pads.toml`. The ECO stage also pads a scheduled SRAM clock pin that routes more than 0.15 ns earlier than its listed offset (commit 1b4edda), which R28's clock report had failed at 0.254 ns off on the accumulator Q table's clk1. In R30 it padded that pin and delay128's clk1, and both ended within 0.09 ns of their listing. The repair was laid out by a new run from the changed RTL, so there is no RTL or metal ECO patch. The layouts R26 to R30 and the trial T1 are recorded in `runs/r27_axi_handshake.rst`.
 
 ## State
 
-No release is signed off on head. R25 (commit cde2aca) gave SIGNOFF PASS from `make signoff` and from `signoff run --release` at commit 307ab7e (31 checks, lock and record compared), and every own check passed on its database, but both ran with the clock tree left out of the ECO comparison. `runs/signoff.csv` is still R25's record. `signoff/pending` is empty. Release 1.0's record and release check are those of R22 (commit 42c1758, `runs/r22_release_build.rst`).
+Release 1.2 (commit 1b4edda, run R30) is signed off: SIGNOFF PASS from its clean `make signoff`, every own check passed on the same database, and SIGNOFF PASS from `signoff run --release` at commit 2582764 with the lock and R30's record (`runs/signoff.csv`) compared. Its figures are in the tables above and in `runs/r27_axi_handshake.rst`. Release 1.1 (R25, commit cde2aca) is not signed off with its own configuration, as said above. Release 1.0's record and release check are those of R22 (commit 42c1758, `runs/r22_release_build.rst`). `signoff/pending` is empty.
 
-Closed: the specification (`doc/spec.rst`), the interface description (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model and its cases, the full-size RTL at FFT_WIDTH 13 (frozen at commit 41c027c, then changed only by assertions that wait for a first reset, by release 1.1's gated read registers and by the AXI handshake repair), the self-checking testbench with coverage and mutants in CI, scan, the outline (2,754 x 1,836 um core, within the outline goal), the clock structure with clock power, idle power, insertion delay, skew and hold buffers within target, the skew schedule, and the ECO stage, which pads the gates and groups that the routed tree left early, buffers the nets that the routed wires and antenna diodes overload and routes clean (`runs/r18_eco_overloads.rst`, `runs/r25_skew_eco.rst`). The hand-off views are written from the ECO stage's database and read back, with SDCs that read without the sign-off tool and carry the skew schedule as comments. The integration notes (`doc/integration.rst`) give pins, clocks with insertion delay at each corner, the skew schedule, budgets, resets, scan, supplies and IR drop, all from R25.
+Closed: the specification (`doc/spec.rst`), the interface description (`doc/interface.rst`), the review table (`doc/design_review.rst`), the bit-exact reference model and its cases, the full-size RTL at FFT_WIDTH 13 (frozen at commit 41c027c, then changed only by assertions that wait for a first reset, by release 1.1's gated read registers and by the AXI handshake repair), the self-checking testbench with coverage and mutants in CI, scan, the outline (2,754 x 1,836 um core, within the outline goal), the clock structure with clock power, idle power, insertion delay, skew and hold buffers within target, the skew schedule, and the ECO stage, which pads the gates and groups that the routed tree left early and the scheduled pins that routed early, buffers the nets that the routed wires and antenna diodes overload and routes clean (`runs/r18_eco_overloads.rst`, `runs/r25_skew_eco.rst`, `runs/r27_axi_handshake.rst`). The hand-off views are written from the ECO stage's database and read back, with SDCs that read without the sign-off tool and carry the skew schedule as comments. The integration notes (`doc/integration.rst`) give pins, clocks with insertion delay at each corner, the skew schedule, budgets, resets, scan, supplies and IR drop, all from R30.
 
 The skew schedule (specification, section "Skew schedule") clocks both pins of every SRAM 0.40 ns ahead of the ordinary flops' mean at ss, for write hold at ff on the macro inputs. Each of its seven entries in `constraints/skew_schedule.tcl` names its pins, offset, path and reason. The clock hook gives each scheduled pin a clock buffer of its own fed from the earliest nearby branch, pads it to its offset on placement estimates and then again on global routes, and `scripts/clock_report.tcl` measures each pin on the routed database. With it, the worst functional hold at ss no longer ends at a macro input (+0.481 ns against R20's +0.340 ns at `u_window/u_table/u_macro/din0[10]`). Two earlier builds of it were set aside: R19 (one buffer for both pins of a macro: 0.67 ns of pin slew) and R21 (feeds beside the branch buffers: idle power 15.1% and two pins 0.28 and 0.30 ns off their listing); `runs/r21_skew_schedule.rst` and `runs/r22_release_build.rst` have the figures.
 
 Open:
 
-- The AXI handshake repair has no signed-off layout yet. R28 failed its own clock report on one scheduled pin; R30, with the ECO stage's schedule pads, had not finished. The record, the README's figures and the integration notes are to follow from it.
-- The ECO stage's pad count went from 10 in R25 to 33 in R27 and 13 in R28, and R27's latest ordinary flops arrived 0.024 ns inside the insertion limit (R28: 0.072 ns). A layout whose latest flops route later than R27's would miss the limit, and the ECO's pads do not help the late side.
-- The tree stage balances on placement estimates, and on R24's placement its gates and groups moved by sd 0.073 ns (-0.22 to +0.23 ns) against the mean once routed, mostly on the branch wires. The ECO's pads take back the early side only; the latest flops (u_rotacc's sum bank, 3.420 ns) keep 0.08 ns to the insertion limit, and the estimate was not corrected at its source.
-- The ECO stage needed three antenna rounds in R25 (5, 2 and 2 nets) and in R27, against one in R24, about 14 minutes more each. The nets were not identified.
+- The latest ordinary flop (`u_fit/u_divide_offset/u_result/q[30]`) arrives at 3.428 ns in R30, 0.072 ns inside the 3.5 ns insertion limit, and R27 came to 3.481 ns. The ECO stage's pads act on the early side only (13 skew pads in R30, 33 in R27), so a layout whose latest flops route later than R27's would miss the limit.
+- The tree stage balances on placement estimates, and on R24's placement its gates and groups moved by sd 0.073 ns (-0.22 to +0.23 ns) against the mean once routed, mostly on the branch wires. The estimate was not corrected at its source.
+- The ECO stage needed two antenna rounds in R30 and three in R25 and R27, against one in R24, about 4 minutes each in R30. The nets were not identified.
 - The control mutant at `sram_256x32.sv:31` (a chip select's reset value inverted) still survives the locked bench, which cannot see a macro selected through reset. The SRAM wrapper bench in `make ci` (`tests/sram_wrappers/`) catches it on both wrappers and both ports, and also catches the read registers' enables forced high. The write enable's reset value inverted survives that bench too, since the macro ignores it while deselected.
 
-The rest is open since release 1.0 (none of these is a target of the specification that R25 misses):
+The rest is open since release 1.0 (none of these is a target of the specification that R30 misses):
 
-- The routed scheduled pins move by up to about 0.2 ns from the hook's global-route figures. In R25 accum_i clk0 ended 0.205 ns from its listing, against the 0.25 ns tolerance (R22: 0.168 ns at accum_q clk1). The drift was not traced net by net, so a change of placement may move a pin nearer that tolerance.
-- Hold at ff on each macro's write paths with the schedule was not tabulated path by path; sign-off's worst hold (+0.075 ns at ff in func mode in R25) bounds them.
+- Routing moves the scheduled pins from the hook's global-route figures by up to about 0.27 ns (accum_q clk1 in R30, measured by the ECO stage before its pad). The ECO stage pads only the early side, and a pin that routes more than 0.25 ns later than its listing would still fail the clock report. The drift was not traced net by net.
+- Hold at ff on each macro's write paths with the schedule was not tabulated path by path; sign-off's worst hold (+0.084 ns at ff in R30) bounds them.
 - The antenna margin of global routing is a flat 30%, and global routing places about 6,300 diodes. Deriving the margin needs each net's global-route ratios beside the routed ones, which was not done.
 - The ECO stage runs one round. A second round stopped with EST-0104 on R16, and the cause was not traced.
-- The rtl check's pass rests partly on random runs (244 of 31,671 points in R25).
+- The rtl check's pass rests partly on random runs (241 of 31,671 points in R30).
 - Two mutants survive in control logic (the fit sums' reset clear and one term of a clock-gate enable in the line unit). Neither is observable at the ports under the specification, and the bench may not reach inside the design (`runs/r16_bench_assertions.rst`).
 - The 256x32 SRAM wrapper's same-word assertion does not wait for a first reset, as the 512x32 wrapper's does since it fired on an all-ones start (`runs/r16_bench_assertions.rst`). It did not fire in 231 runs from random and all-ones starts and was left as it is.
 - The delay line's read bus (`delay128_read`, about 0.2 pF a bit) gives most of the ECO stage's buffers; its placement was not examined. Guiding the units by region was not tried.
@@ -113,7 +105,7 @@ The rest is open since release 1.0 (none of these is a target of the specificati
 
 Tools: the installed `signoff` command (the project's sign-off, required), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with slang, OpenROAD, Verilator and Icarus Verilog, Python 3 with NumPy, and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`.
 
-The test command, which CI runs through `.ci/run` (a rehearsal in a fresh clone of f68d507 from a bare environment with an empty HOME passed in 12 minutes; later commits change only documents and records):
+The test command, which CI runs through `.ci/run` (a rehearsal in a fresh clone of b18385d from a bare environment with an empty HOME passed in 11 minutes; later commits change only documents and records):
 
     make ci
 
