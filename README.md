@@ -105,7 +105,7 @@ The rest is open since release 1.0 (none of these is a target of the specificati
 
 Tools: the installed `signoff` command (the project's sign-off, required), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with slang, OpenROAD, Verilator and Icarus Verilog, Python 3 with NumPy, and the sky130A PDK with sky130_fd_sc_hd and sky130_sram_macros in `$PDK_ROOT`.
 
-The test command, which CI runs through `.ci/run` (a rehearsal in a fresh clone of b18385d from a bare environment with an empty HOME passed in 11 minutes; later commits change only documents and records):
+The test command, which CI runs through `.ci/run` (a rehearsal in a fresh clone of ec1d76f from a bare environment with an empty HOME passed in 18 minutes; later commits change only documents):
 
     make ci
 
